@@ -1,0 +1,382 @@
+==========================
+Ladyfish-XENG: interface
+==========================
+
+The slice ``xeng`` takes snapshots of an 8x8 dual-polarization array on a
+64-bit AXI4-Stream, forms 256 beam powers per snapshot and integrates them
+for four frequency channels. Integrated frames leave on a 32-bit
+AXI4-Stream. An APB3 port on its own clock sets the integration and reads
+the status. Everything a testbench needs to predict the outputs is given
+here. The arithmetic of the two transforms is given in the specification
+(section "Arithmetic"), and it is the same bit for bit in the RTL, the
+reference model and the testbench.
+
+Ports
+=====
+
+All stream ports are sampled on the rising edge of ``clk``, all APB ports on
+the rising edge of ``pclk``. Every output is driven from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 133 MHz (7.5 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk
+     - one grid row of one polarization
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a snapshot (beat 15)
+   * - ``s_axis_tuser``
+     - in
+     - 3
+     - clk
+     - [1:0] channel, [2] integration marker; read on beat 0 only
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - clk
+     - one accumulated beam power
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     -
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - last word of a frame (word 255)
+   * - ``m_axis_tuser``
+     - out
+     - 2
+     - clk
+     - channel of the frame
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits [1:0] ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - valid in the cycle with ``apb_pready`` high
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - held low in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - shift clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift clock
+     - scan chain outputs, tied low in the RTL and stitched in layout
+
+Input stream
+============
+
+A snapshot is 16 beats. Beat ``b`` carries grid row ``r = b >> 1`` in
+polarization ``p = b & 1`` (0 is X, 1 is Y), so the order is row 0 X, row 0
+Y, row 1 X and so on. Bits ``[8e+3:8e]`` of ``s_axis_tdata`` hold the real
+part and bits ``[8e+7:8e+4]`` the imaginary part of element column ``e``
+(0 to 7), both 4-bit two's complement. ``s_axis_tuser`` is read on beat 0
+only. ``s_axis_tlast`` is expected on beat 15, and the beat after any
+accepted ``s_axis_tlast`` is beat 0 of the next snapshot.
+
+A beat is accepted in a cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. ``s_axis_tready`` is low during ``rst_n``
+and the initialisation sweep that follows it (256 cycles). After that:
+
+* While a snapshot is processed, at most two beats are accepted in any eight
+  consecutive cycles, so a snapshot takes at least 64 cycles. With
+  ``s_axis_tvalid`` held high and no set busy, exactly 16 beats are accepted
+  in every 64 cycles.
+* Beat 0 of a snapshot that would start an integration is held (ready low)
+  while the set that the integration needs is busy (see "Sets").
+* A snapshot that is discarded (``ENABLE`` low, or waiting for the marker) is
+  accepted at one beat per cycle and has no other effect, apart from a
+  framing error.
+
+Framing errors
+--------------
+
+A snapshot whose ``s_axis_tlast`` comes before beat 15, or is missing on
+beat 15, is a framing error. It sets ``STATUS.FRAME_ERR`` and increments
+``FRAME_ERRORS``. A processed snapshot with a framing error still counts as
+one snapshot of its integration, and its accumulator writes are suppressed.
+If ``s_axis_tlast`` came early, the remaining beats are taken as zero. If it
+came late, beats after beat 15 are accepted and dropped until
+``s_axis_tlast``. The marker and channel of such a snapshot act as usual.
+
+Output stream
+=============
+
+A frame is 256 words, one per beam, for one channel of one integration.
+Word ``w`` is beam ``(kx, ky) = (w >> 4, w & 15)``, where ``kx`` is the bin
+of the row transform and ``ky`` the bin of the column transform.
+``m_axis_tdata`` is the beam's sum over the integration's snapshots of that
+channel of ``|X|^2 + |Y|^2``, saturated at ``2^32 - 1``, where ``X`` and
+``Y`` are the beam's two polarizations as the specification's arithmetic
+gives them. ``m_axis_tuser`` is the channel and ``m_axis_tlast`` is high on
+word 255.
+
+A readout emits one frame for each channel enabled in the integration's
+``CH_EN``, in ascending channel order, and clears every word that it emits.
+``m_axis_tvalid``, once high, stays high with the word unchanged until it
+is accepted. One word is offered per cycle while ``m_axis_tready`` is high.
+
+Integration
+===========
+
+``INT_LEN`` (0 meaning 65,536) and ``CH_EN`` are latched when an integration
+starts, and changes take effect at the next integration. Snapshots of every
+channel count toward ``INT_LEN``. A snapshot of a channel that is not
+enabled in its integration is processed with its accumulator writes
+suppressed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at beat 0 of a snapshot
+     - Outcome
+   * - ``ENABLE`` low
+     - snapshot discarded
+   * - ``ENABLE`` high, no integration open, marker low
+     - snapshot discarded (waiting for the marker)
+   * - ``ENABLE`` high, no integration open, marker high
+     - a new integration starts with this snapshot
+   * - integration open, marker low
+     - snapshot added; the integration closes after its last beat if it is
+       the ``INT_LEN``-th
+   * - integration open, marker high
+     - the open integration closes, ``STATUS.EARLY_MARK`` is set, and a new
+       integration starts with this snapshot
+   * - integration closed by count, next snapshot, any marker
+     - a new integration starts with this snapshot; no marker is needed and
+       ``STATUS.EARLY_MARK`` is not set
+
+After ``ENABLE`` rises the slice waits for a marked snapshot. A closed
+integration is always followed by the next snapshot starting a new one while
+``ENABLE`` stays high.
+
+Clearing ``ENABLE`` closes the open integration at once if no snapshot is in
+progress (no beat of a snapshot accepted since the last ``s_axis_tlast``),
+and otherwise when that snapshot's ``s_axis_tlast`` is accepted. The closed
+integration is read out as usual. Setting ``ENABLE`` again starts a new wait
+for the marker. Clearing ``ENABLE`` during a readout does not affect the
+readout.
+
+Sets
+----
+
+The accumulators form two sets, 0 and 1. The first integration after reset
+uses set 0 and each later one uses the other set. A set is busy from the
+close of its integration until its readout has cleared its last word.
+Beat 0 of a snapshot that starts an integration is held while the set that
+the integration needs is busy. Readouts run one at a time, in the order in
+which their integrations closed.
+
+Readout timing
+--------------
+
+Let ``W`` be the cycle of the last accumulator write slot of an
+integration's last snapshot. The slot exists whether or not that snapshot
+writes (channel not enabled, framing error). ``W`` is ``L`` cycles after the
+acceptance of the snapshot's last beat, where ``L`` is the slice's fixed
+pipeline latency (at most 96). Let ``C`` be the cycle in which the
+integration closed. The readout is due at ``D = max(W, C) + 16``.
+
+* If no other readout is in progress at ``D``, ``m_axis_tvalid`` rises with
+  the first word exactly in cycle ``D``.
+* Otherwise it rises within 4 cycles after the previous readout's last word
+  is accepted.
+* An integration whose ``CH_EN`` is zero has no frame. Its set is free at
+  ``D``.
+
+The latency figure that the testbench reports is ``first TVALID - last beat
+- 16`` over integrations closed by ``INT_LEN`` whose readout found no other
+readout in progress.
+
+Accumulator arithmetic
+----------------------
+
+For every processed snapshot that is not suppressed, every beam of the
+snapshot's channel in the snapshot's set becomes
+``min(old + |X|^2 + |Y|^2, 2^32 - 1)``. A readout returns the value and
+leaves zero.
+
+Registers
+=========
+
+Addresses are byte offsets on ``apb_paddr``. Bits [1:0] are ignored. Fields
+not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``
+   * - 0x004
+     - ``INT_LEN``
+     - RW
+     - 0x0014
+     - [15:0] snapshots per integration, 0 means 65,536
+   * - 0x008
+     - ``CH_EN``
+     - RW
+     - 0xF
+     - [3:0] one bit per channel
+   * - 0x00C
+     - ``STATUS``
+     - RW1C / RO
+     - 0
+     - [0] ``EARLY_MARK`` (W1C), [1] ``FRAME_ERR`` (W1C), [2] ``INIT_DONE``
+       (RO), [3] ``OPEN`` (RO, an integration is open), [5:4] ``BUSY`` (RO,
+       one bit per set)
+   * - 0x010
+     - ``FRAME_ERRORS``
+     - RO, clear on write
+     - 0
+     - [15:0] framing errors since reset, saturating at 0xFFFF; any write
+       clears it
+   * - 0x020
+     - ``BLANK_CTRL``
+     - reserved
+     - 0
+     - blanking threshold of the final revision; reads zero here
+   * - 0x030 to 0x03C
+     - ``BLANK_COUNT0`` to ``BLANK_COUNT3``
+     - reserved
+     - 0
+     - blanked snapshots per channel in the final revision; read zero here
+
+Any other offset ends the access with ``apb_pslverr`` and no effect.
+Reserved offsets end with ``apb_pready`` and no error.
+
+Register updates from the stream side and from APB in the same cycle:
+
+* A write of 1 to ``EARLY_MARK`` or ``FRAME_ERR`` in the cycle in which the
+  stream sets it leaves the bit set (the set wins).
+* A write to ``FRAME_ERRORS`` in the cycle of an increment leaves 0 (the
+  clear wins, the error is lost from the count but ``FRAME_ERR`` is set).
+* ``CTRL``, ``INT_LEN`` and ``CH_EN`` take effect in the core cycle in which
+  the write is performed. ``INT_LEN`` and ``CH_EN`` are latched at beat 0 of
+  a snapshot that starts an integration, so a write in that same cycle
+  misses it.
+
+APB transfers
+-------------
+
+Every access to ``CTRL``, ``INT_LEN``, ``CH_EN``, ``STATUS`` and
+``FRAME_ERRORS`` crosses to the core clock through a four-phase request and
+acknowledge, so ``apb_pready`` is low for some ``pclk`` cycles (typically 4 to
+6). Accesses to reserved and unmapped offsets are answered on the APB side
+in the first ``ACCESS`` cycle.
+
+While the core domain is in reset, and for four ``pclk`` cycles after, a
+mapped access ends with ``apb_pslverr`` high, and a write has no effect.
+An access already waiting for the core when ``rst_n`` asserts also ends
+with ``apb_pslverr``. A read that ends with an error returns undefined
+``apb_prdata``.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves
+   * - ``rst_n``
+     - 100 ns (5 ``pclk`` periods)
+     - every register of the core domain: registers, sets, readout,
+       pipeline, stream ports; then starts the initialisation sweep
+     - the APB interface, which answers with ``apb_pslverr`` meanwhile
+   * - ``presetn``
+     - 40 ns (2 ``pclk`` periods)
+     - the APB interface: its state, request and ``apb_pready``
+     - every core register and the traffic on both streams
+
+Both resets assert asynchronously and release synchronously to their own
+clock. ``rst_n`` alone ends any frame in progress, since the accumulators
+are cleared by the sweep. ``presetn`` alone during a write that the core has
+already taken lets that write complete, and changes no other register. The
+next access after ``presetn`` waits until the core has finished the earlier
+one.
+
+During ``rst_n`` low and the initialisation sweep, ``s_axis_tready`` and
+``m_axis_tvalid`` are low. During ``presetn`` low, ``apb_pready`` is low.

@@ -1,0 +1,325 @@
+"""Bit-exact reference model of the xeng slice, without cycle timing.
+
+The transforms follow the specification's arithmetic step by step, so every
+rounding point matches the RTL. The frame model takes stream and register
+events in order and returns the frames that the output stream carries.
+"""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+ROW_FRACTION = 4
+COLUMN_FRACTION = 3
+
+# 256 * W16^n, n = 0..7, as (real, imaginary)
+TWIDDLE = (
+    (256, 0),
+    (237, -98),
+    (181, -181),
+    (98, -237),
+    (0, -256),
+    (-98, -237),
+    (-181, -181),
+    (-237, -98),
+)
+
+# round(256 / sqrt(2))
+HALF_SQRT2 = 181
+
+ACCUMULATOR_MAX = (1 << 32) - 1
+BEAMS = 256
+CHANNELS = 4
+BEATS = 16
+
+
+def rnd(value, shift):
+    """Arithmetic shift right by shift with rounding half up."""
+    return (value + (1 << (shift - 1))) >> shift
+
+
+# Transform stages
+
+def _four_point(g):
+    p0 = (g[0][0] + g[2][0], g[0][1] + g[2][1])
+    p1 = (g[1][0] + g[3][0], g[1][1] + g[3][1])
+    q0 = (g[0][0] - g[2][0], g[0][1] - g[2][1])
+    d_real = g[1][0] - g[3][0]
+    d_imag = g[1][1] - g[3][1]
+    q1 = (d_imag, -d_real)
+    return [
+        (p0[0] + p1[0], p0[1] + p1[1]),
+        (q0[0] + q1[0], q0[1] + q1[1]),
+        (p0[0] - p1[0], p0[1] - p1[1]),
+        (q0[0] - q1[0], q0[1] - q1[1]),
+    ]
+
+
+def _eight_point(v):
+    s = [(v[n][0] + v[n + 4][0], v[n][1] + v[n + 4][1]) for n in range(4)]
+    t = [(v[n][0] - v[n + 4][0], v[n][1] - v[n + 4][1]) for n in range(4)]
+    t1_real, t1_imag = t[1]
+    t2_real, t2_imag = t[2]
+    t3_real, t3_imag = t[3]
+    u = [
+        t[0],
+        (rnd(HALF_SQRT2 * (t1_real + t1_imag), 8), rnd(HALF_SQRT2 * (t1_imag - t1_real), 8)),
+        (t2_imag, -t2_real),
+        (rnd(HALF_SQRT2 * (t3_imag - t3_real), 8), rnd(HALF_SQRT2 * (-t3_real - t3_imag), 8)),
+    ]
+
+    s_out = _four_point(s)
+    u_out = _four_point(u)
+
+    result = []
+    for m in range(4):
+        result.append(s_out[m])
+        result.append(u_out[m])
+    return result
+
+
+def dft16z(real, imag, fraction, twiddle=TWIDDLE):
+    """Zero-padded 16-point transform of 8 inputs along the last axis.
+
+    Returns the real and imaginary parts of bins 0..15 along the last axis.
+    Leading axes are independent transforms.
+    """
+    real = np.asarray(real, dtype=np.int64)
+    imag = np.asarray(imag, dtype=np.int64)
+    if real.shape[-1] != 8 or imag.shape != real.shape:
+        raise ValueError("dft16z takes 8 complex inputs along the last axis")
+
+    # Scale and pre-twiddle
+    scale = 1 << fraction
+    even = []
+    odd = []
+    for n in range(8):
+        a_real = real[..., n]
+        a_imag = imag[..., n]
+        t_real, t_imag = twiddle[n]
+        even.append((a_real * scale, a_imag * scale))
+        product_real = a_real * t_real - a_imag * t_imag
+        product_imag = a_real * t_imag + a_imag * t_real
+        odd.append((rnd(product_real, 8 - fraction), rnd(product_imag, 8 - fraction)))
+
+    # Two 8-point transforms
+    even_out = _eight_point(even)
+    odd_out = _eight_point(odd)
+
+    # Output rounding
+    out_real = np.empty(real.shape[:-1] + (16,), dtype=np.int64)
+    out_imag = np.empty_like(out_real)
+    for m in range(8):
+        out_real[..., 2 * m] = rnd(even_out[m][0], fraction)
+        out_imag[..., 2 * m] = rnd(even_out[m][1], fraction)
+        out_real[..., 2 * m + 1] = rnd(odd_out[m][0], fraction)
+        out_imag[..., 2 * m + 1] = rnd(odd_out[m][1], fraction)
+    return out_real, out_imag
+
+
+def row_engine(real, imag, twiddle=TWIDDLE):
+    return dft16z(real, imag, ROW_FRACTION, twiddle)
+
+
+def column_engine(real, imag, twiddle=TWIDDLE):
+    return dft16z(real, imag, COLUMN_FRACTION, twiddle)
+
+
+# Snapshot format
+
+def _nibble(value):
+    return np.where(value >= 8, value - 16, value)
+
+
+def unpack_snapshot(beats):
+    """Return real and imaginary samples indexed [polarization, row, element]."""
+    if len(beats) != BEATS:
+        raise ValueError("a snapshot has 16 beats")
+    data = np.array([int(beat) for beat in beats], dtype=np.uint64)
+    shifts = np.arange(8, dtype=np.uint64) * np.uint64(8)
+    octets = ((data[:, None] >> shifts[None, :]) & np.uint64(0xFF)).astype(np.int64)
+    real = _nibble(octets & 0xF)
+    imag = _nibble(octets >> 4)
+
+    # beat b is row b >> 1, polarization b & 1
+    real = real.reshape(8, 2, 8).transpose(1, 0, 2)
+    imag = imag.reshape(8, 2, 8).transpose(1, 0, 2)
+    return real, imag
+
+
+def pack_snapshot(real, imag):
+    """Inverse of unpack_snapshot, for samples in -8..7."""
+    real = np.asarray(real, dtype=np.int64)
+    imag = np.asarray(imag, dtype=np.int64)
+    if real.min() < -8 or real.max() > 7 or imag.min() < -8 or imag.max() > 7:
+        raise ValueError("samples are 4-bit two's complement")
+    beats = []
+    for beat in range(BEATS):
+        row = beat >> 1
+        polarization = beat & 1
+        word = 0
+        for element in range(8):
+            octet = (int(imag[polarization, row, element]) & 0xF) << 4
+            octet |= int(real[polarization, row, element]) & 0xF
+            word |= octet << (8 * element)
+        beats.append(word)
+    return beats
+
+
+# Beam transform and power
+
+def beam_transform(real, imag, twiddle=TWIDDLE):
+    """Return X and Y (real, imaginary) indexed [polarization, kx, ky]."""
+    row_real, row_imag = row_engine(real, imag, twiddle)
+
+    # [polarization, row, kx] to [polarization, kx, row]
+    column_real = np.swapaxes(row_real, -1, -2)
+    column_imag = np.swapaxes(row_imag, -1, -2)
+    return column_engine(column_real, column_imag, twiddle)
+
+
+def beam_power(beats, twiddle=TWIDDLE):
+    """Return the 256 beam powers of a snapshot, word w = beam (w >> 4, w & 15)."""
+    real, imag = unpack_snapshot(beats)
+    beam_real, beam_imag = beam_transform(real, imag, twiddle)
+    power = (beam_real * beam_real + beam_imag * beam_imag).sum(axis=0)
+    return power.reshape(BEAMS)
+
+
+def accumulate(old, power):
+    return np.minimum(old + power, ACCUMULATOR_MAX)
+
+
+# Frame model
+
+@dataclass
+class Snapshot:
+    beats: list
+    channel: int
+    marker: bool = False
+    framing_error: bool = False
+
+
+@dataclass
+class Frame:
+    channel: int
+    words: list
+
+
+@dataclass
+class Integration:
+    int_len: int
+    ch_en: int
+    sums: np.ndarray = field(default_factory=lambda: np.zeros((CHANNELS, BEAMS), dtype=np.int64))
+    count: int = 0
+
+
+class Slice:
+    """Integration state and accumulators, driven one event at a time.
+
+    Events are taken at snapshot boundaries, which is the resolution at
+    which ENABLE, INT_LEN and CH_EN act on the stream.
+    """
+
+    def __init__(self):
+        self.enable = False
+        self.int_len = 0x0014
+        self.ch_en = 0xF
+        self.early_mark = False
+        self.frame_err = False
+        self.frame_errors = 0
+        self.open = None
+        self.closed_by_count = False
+        self.frames = []
+        self._power_cache = {}
+
+    # Register writes
+
+    def write_enable(self, value):
+        value = bool(value)
+        if self.enable and not value:
+            self._close()
+            self.closed_by_count = False
+        self.enable = value
+
+    def write_int_len(self, value):
+        self.int_len = value & 0xFFFF
+
+    def write_ch_en(self, value):
+        self.ch_en = value & 0xF
+
+    def clear_status(self):
+        self.early_mark = False
+        self.frame_err = False
+
+    # Stream
+
+    def snapshot(self, snap):
+        if snap.framing_error:
+            self.frame_err = True
+            self.frame_errors = min(self.frame_errors + 1, 0xFFFF)
+
+        if not self.enable:
+            return
+        if self.open is None:
+            if not (snap.marker or self.closed_by_count):
+                return
+            self._start()
+        elif snap.marker:
+            self._close()
+            self.early_mark = True
+            self._start()
+
+        integration = self.open
+        integration.count += 1
+        if (integration.ch_en >> snap.channel) & 1 and not snap.framing_error:
+            power = self._power(snap.beats)
+            integration.sums[snap.channel] = accumulate(integration.sums[snap.channel], power)
+
+        length = integration.int_len if integration.int_len else 65536
+        if integration.count == length:
+            self._close()
+            self.closed_by_count = True
+
+    def _start(self):
+        self.open = Integration(self.int_len, self.ch_en)
+        self.closed_by_count = False
+
+    def _close(self):
+        integration = self.open
+        if integration is None:
+            return
+        self.open = None
+        for channel in range(CHANNELS):
+            if (integration.ch_en >> channel) & 1:
+                words = [int(word) for word in integration.sums[channel]]
+                self.frames.append(Frame(channel, words))
+
+    def _power(self, beats):
+        key = tuple(beats)
+        if key not in self._power_cache:
+            self._power_cache[key] = beam_power(beats)
+        return self._power_cache[key]
+
+
+def run(events):
+    """Apply events in order and return the frames they produce.
+
+    An event is a Snapshot or a pair (register, value) with register one of
+    "enable", "int_len" and "ch_en".
+    """
+    model = Slice()
+    for event in events:
+        if isinstance(event, Snapshot):
+            model.snapshot(event)
+            continue
+        register, value = event
+        if register == "enable":
+            model.write_enable(value)
+        elif register == "int_len":
+            model.write_int_len(value)
+        elif register == "ch_en":
+            model.write_ch_en(value)
+        else:
+            raise ValueError(f"unknown register {register}")
+    return model.frames
