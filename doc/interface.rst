@@ -334,7 +334,10 @@ Register updates from the stream side and from APB in the same cycle:
 * ``CTRL``, ``INT_LEN`` and ``CH_EN`` take effect in the core cycle in which
   the write is performed. ``INT_LEN`` and ``CH_EN`` are latched at beat 0 of
   a snapshot that starts an integration, so a write in that same cycle
-  misses it.
+  misses it. ``ENABLE`` is read at beat 0 of each snapshot in the same way,
+  so a write of ``CTRL`` in the cycle in which beat 0 is accepted acts from
+  the next snapshot (or, when it clears ``ENABLE``, closes the integration
+  after this snapshot's TLAST).
 
 APB transfers
 -------------

@@ -80,8 +80,8 @@ inside.
    ``m = 0..7``, where ``E`` and ``O`` are the 8-point results of ``e`` and
    ``o``.
 
-The two constants are ``round(256 cos(pi/8)) = 237``, ``round(256
-sin(pi/8)) = 98`` and ``round(256 / sqrt(2)) = 181``.
+The constants are ``round(256 cos(pi/8)) = 237``, ``round(256 sin(pi/8)) =
+98`` and ``round(256 / sqrt(2)) = 181``.
 
 Row and column engines
 ----------------------
@@ -110,14 +110,19 @@ Row and column engines
 
 The ranges follow from ``|a[n]| <= 8 sqrt(2)`` (row) and ``92 sqrt(2)``
 (column), eight inputs, and the error bound, so neither output needs
-saturation. The errors were measured by the reference model's own check
-over random inputs (see the model's documentation for the run).
+saturation. The error bounds are worked out in the reference model's check
+by adding each rounding's half LSB through its fixed gain: 0.88 for the
+row engine, and 1.79 for the column engine on any output that the row
+engine can give (2.07 over the whole +-92 input range, which the row engine
+never reaches). Random inputs give 0.72 and 1.01.
 
 Beam power
 ----------
 
 ``P = Xr^2 + Xi^2 + Yr^2 + Yi^2`` of the two polarizations' column outputs.
-``P < 2^22`` by the ranges above. The accumulators add ``P`` and saturate at
+``|X|`` is at most ``8 * 92 sqrt(2) + 2 sqrt(2)``, about 1,044, so
+``P`` is below ``2^22``. Real snapshots give at most ``2^20`` (every sample
+``-8-8j``). The accumulators add ``P`` and saturate at
 ``2^32 - 1``.
 
 Units and schedule

@@ -1,9 +1,4 @@
-"""Bit-exact reference model of the xeng slice, without cycle timing.
-
-The transforms follow the specification's arithmetic step by step, so every
-rounding point matches the RTL. The frame model takes stream and register
-events in order and returns the frames that the output stream carries.
-"""
+"""Bit-exact reference model of the xeng slice, without cycle timing."""
 
 from dataclasses import dataclass, field
 
@@ -55,7 +50,7 @@ def _four_point(g):
     ]
 
 
-def _eight_point(v):
+def _eight_point(v, rounding):
     s = [(v[n][0] + v[n + 4][0], v[n][1] + v[n + 4][1]) for n in range(4)]
     t = [(v[n][0] - v[n + 4][0], v[n][1] - v[n + 4][1]) for n in range(4)]
     t1_real, t1_imag = t[1]
@@ -63,9 +58,9 @@ def _eight_point(v):
     t3_real, t3_imag = t[3]
     u = [
         t[0],
-        (rnd(HALF_SQRT2 * (t1_real + t1_imag), 8), rnd(HALF_SQRT2 * (t1_imag - t1_real), 8)),
+        (rounding(HALF_SQRT2 * (t1_real + t1_imag), 8), rounding(HALF_SQRT2 * (t1_imag - t1_real), 8)),
         (t2_imag, -t2_real),
-        (rnd(HALF_SQRT2 * (t3_imag - t3_real), 8), rnd(HALF_SQRT2 * (-t3_real - t3_imag), 8)),
+        (rounding(HALF_SQRT2 * (t3_imag - t3_real), 8), rounding(HALF_SQRT2 * (-t3_real - t3_imag), 8)),
     ]
 
     s_out = _four_point(s)
@@ -78,16 +73,21 @@ def _eight_point(v):
     return result
 
 
-def dft16z(real, imag, fraction, twiddle=TWIDDLE):
+def dft16z(real, imag, fraction, twiddle=TWIDDLE, rounding=rnd):
     """Zero-padded 16-point transform of 8 inputs along the last axis.
 
     Returns the real and imaginary parts of bins 0..15 along the last axis.
-    Leading axes are independent transforms.
+    Leading axes are independent transforms. The self-check passes an
+    exact division as rounding, with float inputs, to derive the worst-case
+    error. Only integer inputs with rnd give the engine's results.
     """
-    real = np.asarray(real, dtype=np.int64)
-    imag = np.asarray(imag, dtype=np.int64)
+    real = np.asarray(real)
+    imag = np.asarray(imag)
     if real.shape[-1] != 8 or imag.shape != real.shape:
         raise ValueError("dft16z takes 8 complex inputs along the last axis")
+    if real.dtype.kind in "iu":
+        real = real.astype(np.int64)
+        imag = imag.astype(np.int64)
 
     # Scale and pre-twiddle
     scale = 1 << fraction
@@ -100,21 +100,21 @@ def dft16z(real, imag, fraction, twiddle=TWIDDLE):
         even.append((a_real * scale, a_imag * scale))
         product_real = a_real * t_real - a_imag * t_imag
         product_imag = a_real * t_imag + a_imag * t_real
-        odd.append((rnd(product_real, 8 - fraction), rnd(product_imag, 8 - fraction)))
+        odd.append((rounding(product_real, 8 - fraction), rounding(product_imag, 8 - fraction)))
 
     # Two 8-point transforms
-    even_out = _eight_point(even)
-    odd_out = _eight_point(odd)
+    even_out = _eight_point(even, rounding)
+    odd_out = _eight_point(odd, rounding)
 
     # Output rounding
-    out_real = np.empty(real.shape[:-1] + (16,), dtype=np.int64)
-    out_imag = np.empty_like(out_real)
+    out_real = []
+    out_imag = []
     for m in range(8):
-        out_real[..., 2 * m] = rnd(even_out[m][0], fraction)
-        out_imag[..., 2 * m] = rnd(even_out[m][1], fraction)
-        out_real[..., 2 * m + 1] = rnd(odd_out[m][0], fraction)
-        out_imag[..., 2 * m + 1] = rnd(odd_out[m][1], fraction)
-    return out_real, out_imag
+        out_real.append(rounding(even_out[m][0], fraction))
+        out_imag.append(rounding(even_out[m][1], fraction))
+        out_real.append(rounding(odd_out[m][0], fraction))
+        out_imag.append(rounding(odd_out[m][1], fraction))
+    return np.stack(out_real, axis=-1), np.stack(out_imag, axis=-1)
 
 
 def row_engine(real, imag, twiddle=TWIDDLE):
@@ -218,7 +218,9 @@ class Slice:
     """Integration state and accumulators, driven one event at a time.
 
     Events are taken at snapshot boundaries, which is the resolution at
-    which ENABLE, INT_LEN and CH_EN act on the stream.
+    which ENABLE, INT_LEN and CH_EN act on the stream. A snapshot in
+    progress when ENABLE is cleared, and a snapshot whose beat 0 meets an
+    INT_LEN or CH_EN write, go before the write.
     """
 
     def __init__(self):

@@ -1,0 +1,313 @@
+// Readout of closed integrations. Each set keeps its closed integration's
+// enables and a due count that waits until none of the set's snapshots is
+// left in the pipeline and then runs to the due cycle. Sets with frames queue
+// in closing order and are read one at a time, one word per cycle, through
+// port A, registered, pushed into a four-entry queue that drives m_axis, and
+// cleared through port B two cycles after the read.
+module xeng_readout (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        close_valid,
+  input  logic        close_set,
+  input  logic [3:0]  close_ch_en,
+  input  logic        enter_valid,
+  input  logic        enter_set,
+  input  logic        done_valid,
+  input  logic        done_set,
+  output logic [1:0]  set_busy,
+
+  output logic        read_en,
+  output logic        read_set,
+  output logic [1:0]  read_bank,
+  output logic [7:0]  read_addr,
+  input  logic [1:0][3:0][31:0] acc_data,
+  output logic        clear_en,
+  output logic        clear_set,
+  output logic [1:0]  clear_bank,
+  output logic [7:0]  clear_addr,
+
+  output logic [31:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast,
+  output logic [1:0]  m_axis_tuser
+);
+
+  // The count reads k-1 in the k-th cycle after max(W, C), so a read side that
+  // starts at 11 issues its first read at D-3 and the word leaves at D. A set
+  // without frames is freed at 14, which clears busy for cycle D.
+  localparam logic [3:0] DUE_START = 4'd11;
+  localparam logic [3:0] DUE_FREE  = 4'd14;
+
+  // Queue outputs
+  logic [3:0] queue_valid;
+  logic       queue_final;
+  logic       queue_set;
+  logic       pop;
+
+  assign m_axis_tvalid = queue_valid[0];
+  assign pop           = queue_valid[0] & m_axis_tready;
+
+  // Per-set state
+  logic [1:0][3:0] set_ch_en;
+  logic [1:0][1:0] in_flight;
+  logic [1:0][3:0] due_count;
+
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    logic closing;
+    logic entering;
+    logic leaving;
+    logic drained;
+
+    assign closing  = close_valid & (close_set == s);
+    assign entering = enter_valid & (enter_set == s);
+    assign leaving  = done_valid & (done_set == s);
+    assign drained  = (in_flight[s] == 2'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        set_busy[s]  <= 1'b0;
+        set_ch_en[s] <= '0;
+        in_flight[s] <= '0;
+        due_count[s] <= '0;
+      end else begin
+        in_flight[s] <= in_flight[s] + {1'b0, entering} - {1'b0, leaving};
+
+        if (closing) begin
+          set_busy[s]  <= 1'b1;
+          set_ch_en[s] <= close_ch_en;
+        end else if (pop & queue_final & (queue_set == s)) begin
+          set_busy[s] <= 1'b0;
+        end else if ((set_ch_en[s] == '0) & (due_count[s] == DUE_FREE)) begin
+          set_busy[s] <= 1'b0;
+        end
+
+        // The close arrives one cycle after C, hence the head start of one
+        if (closing) begin
+          due_count[s] <= {3'd0, drained};
+        end else if (set_busy[s] & drained & (due_count[s] != 4'd15)) begin
+          due_count[s] <= due_count[s] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Closing order of sets with frames
+  logic [1:0] order_valid;
+  logic [1:0] order_set;
+  logic [1:0] order_kept;
+  logic [1:0] order_slot;
+  logic       push_order;
+  logic       begin_read;
+
+  assign push_order = close_valid & (close_ch_en != '0);
+  assign order_kept = begin_read ? {1'b0, order_valid[1]} : order_valid;
+  assign order_slot = push_order ? (order_kept ^ {order_kept[0], 1'b1}) : 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_valid <= '0;
+      order_set   <= '0;
+    end else begin
+      order_valid <= order_kept | order_slot;
+      if (order_slot[0]) begin
+        order_set[0] <= close_set;
+      end else if (begin_read) begin
+        order_set[0] <= order_set[1];
+      end
+      if (order_slot[1]) begin
+        order_set[1] <= close_set;
+      end
+    end
+  end
+
+  // Read side
+  logic       reading;
+  logic       current;
+  logic [1:0] channel;
+  logic [7:0] word;
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic       room;
+  logic [3:0] current_ch_en;
+  logic [3:0] channels_above;
+  logic [1:0] next_channel;
+  logic [1:0] first_channel;
+  logic       last_word;
+  logic       finish;
+
+  // A read lands in the queue two cycles after it is issued
+  always_comb begin
+    case ({stage1_valid, stage2_valid})
+      2'b00:   room = ~queue_valid[3];
+      2'b11:   room = ~queue_valid[1];
+      default: room = ~queue_valid[2];
+    endcase
+  end
+
+  assign read_en        = reading & room;
+  assign current_ch_en  = set_ch_en[current];
+  assign channels_above = current_ch_en & ~((4'd2 << channel) - 4'd1);
+  assign last_word      = (word == 8'd255) & (channels_above == '0);
+  assign finish         = read_en & last_word;
+  assign begin_read     = (~reading | finish) & order_valid[0] & (due_count[order_set[0]] >= DUE_START);
+
+  always_comb begin
+    casez (channels_above)
+      4'b???1: next_channel = 2'd0;
+      4'b??10: next_channel = 2'd1;
+      4'b?100: next_channel = 2'd2;
+      default: next_channel = 2'd3;
+    endcase
+  end
+
+  always_comb begin
+    casez (set_ch_en[order_set[0]])
+      4'b???1: first_channel = 2'd0;
+      4'b??10: first_channel = 2'd1;
+      4'b?100: first_channel = 2'd2;
+      default: first_channel = 2'd3;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      current <= 1'b0;
+      channel <= '0;
+      word    <= '0;
+    end else if (begin_read) begin
+      reading <= 1'b1;
+      current <= order_set[0];
+      channel <= first_channel;
+      word    <= '0;
+    end else if (read_en) begin
+      reading <= ~finish;
+      word    <= word + 8'd1;
+      if (word == 8'd255) begin
+        channel <= next_channel;
+      end
+    end
+  end
+
+  assign read_set  = current;
+  assign read_bank = word[1:0];
+  assign read_addr = {channel, word[7:2]};
+
+  // Read pipeline and output queue, clocked only while there is work
+  logic gated_clk;
+  logic active;
+
+  assign active = reading | stage1_valid | stage2_valid | queue_valid[0];
+
+  xeng_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (active),
+    .test_mode (test_mode),
+    .gclk      (gated_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= read_en;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  logic       stage1_set;
+  logic [1:0] stage1_bank;
+  logic [7:0] stage1_addr;
+  logic       stage1_last;
+  logic       stage1_final;
+  logic       stage2_set;
+  logic [1:0] stage2_bank;
+  logic [7:0] stage2_addr;
+  logic       stage2_last;
+  logic       stage2_final;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_set   <= 1'b0;
+      stage1_bank  <= '0;
+      stage1_addr  <= '0;
+      stage1_last  <= 1'b0;
+      stage1_final <= 1'b0;
+      stage2_set   <= 1'b0;
+      stage2_bank  <= '0;
+      stage2_addr  <= '0;
+      stage2_last  <= 1'b0;
+      stage2_final <= 1'b0;
+    end else begin
+      stage1_set   <= read_set;
+      stage1_bank  <= read_bank;
+      stage1_addr  <= read_addr;
+      stage1_last  <= (word == 8'd255);
+      stage1_final <= last_word;
+      stage2_set   <= stage1_set;
+      stage2_bank  <= stage1_bank;
+      stage2_addr  <= stage1_addr;
+      stage2_last  <= stage1_last;
+      stage2_final <= stage1_final;
+    end
+  end
+
+  assign clear_en   = stage2_valid;
+  assign clear_set  = stage2_set;
+  assign clear_bank = stage2_bank;
+  assign clear_addr = stage2_addr;
+
+  // Output queue, entry 0 drives the port
+  logic [31:0] push_data;
+  logic [3:0]  kept;
+  logic [3:0]  slot;
+
+  logic [3:0][31:0] entry_data;
+  logic [3:0]       entry_last;
+  logic [3:0][1:0]  entry_user;
+  logic [3:0]       entry_final;
+  logic [3:0]       entry_set;
+
+  assign push_data = acc_data[stage2_set][stage2_bank];
+  assign kept      = pop ? {1'b0, queue_valid[3:1]} : queue_valid;
+  assign slot      = stage2_valid ? (kept ^ {kept[2:0], 1'b1}) : 4'd0;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      entry_data  <= '0;
+      entry_last  <= '0;
+      entry_user  <= '0;
+      entry_final <= '0;
+      entry_set   <= '0;
+    end else begin
+      queue_valid <= kept | slot;
+      for (int i = 0; i < 4; i++) begin
+        if (slot[i]) begin
+          entry_data[i]  <= push_data;
+          entry_last[i]  <= stage2_last;
+          entry_user[i]  <= stage2_addr[7:6];
+          entry_final[i] <= stage2_final;
+          entry_set[i]   <= stage2_set;
+        end else if (pop & (i < 3)) begin
+          entry_data[i]  <= entry_data[(i + 1) % 4];
+          entry_last[i]  <= entry_last[(i + 1) % 4];
+          entry_user[i]  <= entry_user[(i + 1) % 4];
+          entry_final[i] <= entry_final[(i + 1) % 4];
+          entry_set[i]   <= entry_set[(i + 1) % 4];
+        end
+      end
+    end
+  end
+
+  assign m_axis_tdata = entry_data[0];
+  assign m_axis_tlast = entry_last[0];
+  assign m_axis_tuser = entry_user[0];
+  assign queue_final  = entry_final[0];
+  assign queue_set    = entry_set[0];
+
+endmodule
