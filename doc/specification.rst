@@ -203,8 +203,8 @@ bits each, ``Xr`` in bits [7:0].
        (row ``2i``), ``cr_hi`` (row ``2i+1``), ``cr_tag``
      - ``kx`` = 0 to 15, ``i`` = 0 to 3, one pair every ``STEP`` cycles
    * - column engine, power
-     - ``cb_valid``, ``cb_kx[3:0]``, ``cb_group``, for each lane ``l``:
-       ``X`` and ``Y`` of bin ``ky = LANES * group + l``, ``cb_tag``
+     - ``cb_valid``, ``cb_kx[3:0]``, ``cb_ky[3:0]`` (bin of lane 0), for
+       each lane ``l``: ``X`` and ``Y`` of bin ``cb_ky + l``, ``cb_tag``
      - ``16 / LANES`` cycles per column
    * - power, lane ``l``
      - ``pw_valid``, ``pw_kx``, ``pw_ky``, ``pw_power[21:0]``, ``pw_tag``
@@ -287,12 +287,13 @@ The figures are the RTL's stage latencies; ``L`` is the sum.
    * - column reads, from one step after that write
      - 64
      - 128
-   * - SRAM output register and steering
-     - 2
-     - 2
+   * - last read to the last pair at the column engine (SRAM, output
+       register, steering)
+     - 3
+     - 3
    * - column engine tail and the last column's outputs
-     - 9
-     - 12
+     - 8
+     - 11
    * - power
      - 2
      - 2
