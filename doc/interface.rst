@@ -351,8 +351,46 @@ in the first ``ACCESS`` cycle.
 While the core domain is in reset, and for four ``pclk`` cycles after, a
 mapped access ends with ``apb_pslverr`` high, and a write has no effect.
 An access already waiting for the core when ``rst_n`` asserts also ends
-with ``apb_pslverr``. A read that ends with an error returns undefined
-``apb_prdata``.
+with ``apb_pslverr``, with one exception. If the core had performed the
+access just before the reset, its acknowledge may already be inside the
+``pclk`` synchroniser, and the access may then end with ``apb_pready`` and
+no error at one of the first two rising ``pclk`` edges after ``rst_n``
+falls. Which of the two outcomes occurs in that window is free. A write
+that ends so took effect and was then cleared by the reset. Any access
+that ends later than those two edges ends with ``apb_pslverr``. A read
+that ends with an error returns undefined ``apb_prdata``.
+
+Timing freedom
+==============
+
+Where the exact cycle of an outcome depends on a crossing or on the
+pipeline's state, the following windows apply, and the order inside them is
+free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Allowed window
+   * - beat 0 of a snapshot whose treatment depends on its marker
+     - ready may stay low for one cycle while the beat is examined
+   * - beat 0 held for a busy set
+     - accepted within 8 cycles after the set becomes free
+   * - beats 1 to 15 of a discarded snapshot
+     - beat 1 may wait one cycle, later beats are taken every cycle
+   * - ``STATUS`` and ``FRAME_ERRORS`` after the stream event
+     - updated within 4 cycles
+   * - framing error with a late TLAST
+     - counted at beat 15 or at the TLAST
+   * - readout due time of an integration whose last snapshot had an early
+       TLAST
+     - from the TLAST until its zero beats have passed through
+   * - ``m_axis_tvalid`` after ``m_axis_tready`` returns high
+     - may be low for up to 6 cycles, then one word per cycle
+   * - a mapped access whose ``SETUP`` is sampled at ``pclk`` edge ``n``
+       after ``rst_n`` rises
+     - ``apb_pslverr`` for ``n`` = 1 to 3, either outcome for 4 and 5, no
+       error from 6 on
 
 Resets
 ======

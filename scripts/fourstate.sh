@@ -1,0 +1,18 @@
+#!/usr/bin/env bash
+# Four-state Icarus run of the RTL: no control output unknown after reset
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=${1:-build/fourstate}
+mkdir -p "$out"
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+iverilog -g2012 -DFUNCTIONAL -o "$out/fourstate.vvp" -s fourstate_tb \
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  $cells $rtl tests/fourstate_tb.sv 2>&1 | grep -v "warning" | tee "$out/compile.log" || true
+[ -f "$out/fourstate.vvp" ] || { echo "FOURSTATE FAIL: no simulation was built"; exit 1; }
+
+timeout 300 vvp -n "$out/fourstate.vvp" | tee "$out/run.log"
+grep -q "^FOURSTATE PASS" "$out/run.log"
