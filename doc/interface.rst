@@ -151,10 +151,12 @@ A beat is accepted in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is low during ``rst_n``
 and the initialisation sweep that follows it (256 cycles). After that:
 
-* While a snapshot is processed, at most two beats are accepted in any eight
-  consecutive cycles, so a snapshot takes at least 64 cycles. With
-  ``s_axis_tvalid`` held high and no set busy, exactly 16 beats are accepted
-  in every 64 cycles.
+* While a snapshot is processed, at most two beats are accepted in any
+  ``8 * STEP`` consecutive cycles, where ``STEP = 4 / LANES``. The block is
+  delivered with ``LANES`` = 2 (specification, "Sizing"), so ``STEP`` is 2
+  and a snapshot takes at least 128 cycles. With ``s_axis_tvalid`` held high
+  and no set busy, exactly 16 beats are accepted in every ``64 * STEP``
+  cycles.
 * Beat 0 of a snapshot that would start an integration is held (ready low)
   while the set that the integration needs is busy (see "Sets").
 * A snapshot that is discarded (``ENABLE`` low, or waiting for the marker) is
@@ -247,7 +249,8 @@ Let ``W`` be the cycle of the last accumulator write slot of an
 integration's last snapshot. The slot exists whether or not that snapshot
 writes (channel not enabled, framing error). ``W`` is ``L`` cycles after the
 acceptance of the snapshot's last beat, where ``L`` is the slice's fixed
-pipeline latency (at most 96). Let ``C`` be the cycle in which the
+pipeline latency (at most 96 at ``LANES`` = 4 and 160 at
+``LANES`` = 2). Let ``C`` be the cycle in which the
 integration closed. The readout is due at ``D = max(W, C) + 16``.
 
 * If no other readout is in progress at ``D``, ``m_axis_tvalid`` rises with
@@ -354,10 +357,10 @@ An access already waiting for the core when ``rst_n`` asserts also ends
 with ``apb_pslverr``, with one exception. If the core had performed the
 access just before the reset, its acknowledge may already be inside the
 ``pclk`` synchroniser, and the access may then end with ``apb_pready`` and
-no error at one of the first two rising ``pclk`` edges after ``rst_n``
+no error at one of the first three rising ``pclk`` edges after ``rst_n``
 falls. Which of the two outcomes occurs in that window is free. A write
 that ends so took effect and was then cleared by the reset. Any access
-that ends later than those two edges ends with ``apb_pslverr``. A read
+that ends later than those three edges ends with ``apb_pslverr``. A read
 that ends with an error returns undefined ``apb_prdata``.
 
 Timing freedom

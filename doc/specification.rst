@@ -125,6 +125,38 @@ Beam power
 ``-8-8j``). The accumulators add ``P`` and saturate at
 ``2^32 - 1``.
 
+Sizing
+======
+
+``LANES`` was set from the first synthesis of the full RTL at both sizes
+(run record 01). Both come out well above the 30,000 placed cells that the
+statement of work estimates, and two lanes are the nearer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Logic cells
+     - Flops
+     - Scan-inserted area (um^2)
+     - Placed cells, estimated
+   * - 4
+     - 38,467
+     - 4,766
+     - 647,211
+     - 47,000 to 49,000
+   * - 2
+     - 31,560
+     - 4,052
+     - 539,822
+     - 39,000 to 41,000
+
+The block is therefore delivered at ``LANES`` = 2: one snapshot every 128
+cycles, and a latency ``L`` of at most 160 cycles. The specification's
+throughput and latency goals are still those of four lanes (64 and 96), so
+they stand open until they are reissued at 128 and 160. Four lanes remain
+buildable with the same RTL.
+
 Units and schedule
 ==================
 
@@ -242,8 +274,9 @@ of both sets. At ``LANES`` = 2 lane ``l`` owns SRAMs ``l`` and ``l + 2``;
 its beams have ``ky[0] = l``.
 
 A lane reads port A at cycle ``t``, registers the SRAM output at ``t+1``,
-registers the saturated sum at ``t+2`` and writes it through port B at
-``t+3``. A beam of one channel is touched once per snapshot and snapshots
+adds the low 11 bits at ``t+2``, registers the saturated sum at ``t+3`` and
+writes it through port B at ``t+4``. The add is split because the SRAM's
+clock-to-output leaves too little of the cycle for a 32-bit carry. A beam of one channel is touched once per snapshot and snapshots
 are at least 64 cycles apart, so no read meets a pending write.
 
 After ``rst_n`` the initialisation sweep writes zero to all 256 addresses of
@@ -254,10 +287,13 @@ Readout
 -------
 
 The readout keeps up to two closed integrations in closing order, each with
-its set, its ``CH_EN`` and a count down to its due cycle ``D`` (interface,
-"Readout timing"). For the due count the ingress reports the cycles that
-have passed since the last beat of the integration's last snapshot,
-saturated at ``L``, so the count is ``max(L - passed, 0) + 16``.
+its set and its ``CH_EN`` (interface, "Readout timing"). It finds ``W``
+without a latency constant. For each set it counts the processed snapshots
+between their first row pair and lane 0's end-of-snapshot pulse, which
+comes at the write slot of each snapshot's last beam whether that beam
+writes or not. Once a set is closed and its count is zero, a counter runs
+16 cycles to ``D``, and the first read is issued three cycles earlier so
+that the word is on the port at ``D``.
 
 Words are read in order through port A of the set's four SRAMs (word ``w``
 is in SRAM ``w[1:0]``, so each SRAM is read every fourth cycle), registered,
@@ -297,12 +333,12 @@ The figures are the RTL's stage latencies; ``L`` is the sum.
    * - power
      - 2
      - 2
-   * - read, add, write
-     - 3
-     - 3
+   * - read, add in two halves, write
+     - 4
+     - 4
    * - ``L``
-     - 87
-     - 154
+     - 88
+     - 155
 
 Both are within the bounds (96 and 160). The readout's first word follows
 ``W`` by exactly 16 cycles when nothing delays it.
@@ -310,12 +346,12 @@ Both are within the bounds (96 and 160). The readout's first word follows
 Throughput
 ----------
 
-At ``LANES`` = 4 a snapshot takes 64 cycles of input. An integration of
-``N`` snapshots therefore lasts ``64 N`` cycles, and its readout of
-``256 * channels`` words must end before the integration after next
-needs the set. With four channels this needs
-``64 N >= 1024 + L + 16 + 8``, which is ``N >= 18``. The sustained
-testbench run uses ``N`` = 20 and measures 64 cycles per snapshot. A
+A snapshot takes ``64 * STEP`` cycles of input. An integration of ``N``
+snapshots therefore lasts ``64 STEP N`` cycles, and its readout of
+``256 * channels`` words must end before the integration after next needs
+the set. With four channels this needs ``64 STEP N >= 1024 + L + 16 + 8``,
+which is ``N >= 18`` at four lanes and ``N >= 10`` at two. The sustained
+testbench run uses ``N`` = 20. A
 shorter integration is legal and holds beat 0 of the next integration's
 first snapshot until its set is free.
 

@@ -1,6 +1,6 @@
 // Ladyfish-XENG correlator slice
 module xeng #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

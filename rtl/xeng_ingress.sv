@@ -63,133 +63,181 @@ module xeng_ingress #(
   // Pacing slots
   logic [SLOT_BITS-1:0] slot_a;
   logic [SLOT_BITS-1:0] slot_b;
-  logic                 slot_free;
 
-  assign slot_free = (slot_a == '0) | (slot_b == '0);
+  // Beat decode and next state
+  // Everything the decision reads is passed in, so that a simulator updates
+  // the decision whenever any of it changes.
+  typedef struct packed {
+    logic [3:0]           beat;
+    logic                 dropping;
+    logic                 padding;
+    logic                 processed;
+    logic                 snap_set;
+    logic                 open;
+    logic                 open_set;
+    logic                 chain;
+    logic [SLOT_BITS-1:0] slot_a;
+    logic [SLOT_BITS-1:0] slot_b;
+    logic                 enable;
+    logic                 enable_next;
+    logic                 init_done;
+    logic [1:0]           set_busy;
+    logic                 last_snapshot;
+    logic                 stop_pending;
+  } present_t;
 
-  // Beat decode
-  logic first;
-  logic accept;
-  logic marker;
-  logic discard;
-  logic start;
-  logic early;
-  logic extend;
-  logic processed_now;
-  logic take;
-  logic pad;
-  logic step;
-  logic beat_error;
-  logic snap_end;
+  typedef struct packed {
+    logic [3:0]           beat;
+    logic                 dropping;
+    logic                 padding;
+    logic                 processed;
+    logic                 snap_set;
+    logic                 open;
+    logic                 open_set;
+    logic                 chain;
+    logic [SLOT_BITS-1:0] slot_a;
+    logic [SLOT_BITS-1:0] slot_b;
+    logic                 ready;
+    logic                 opening;
+    logic                 start;
+    logic                 early;
+    logic                 extend;
+    logic                 close;
+    logic                 step;
+    logic                 beat_error;
+    logic                 marker_gate;
+  } decision_t;
 
-  assign first  = (beat == 4'd0) & ~dropping & ~padding;
-  assign accept = s_axis_tvalid & s_axis_tready;
-  assign marker = s_axis_tuser[2];
+  function automatic decision_t decide(input present_t now, input logic accept, input logic marker,
+                                       input logic tlast);
+    decision_t next;
+    logic      first;
+    logic      slot_free;
+    logic      discard;
+    logic      processed_now;
+    logic      pad;
+    logic      snap_end;
+    logic      close_end;
+    logic      slot_free_next;
+    logic      first_next;
+    logic      new_set_busy;
+    logic      snap_set_busy;
 
-  assign discard = ~enable | (~open & ~chain & ~marker);
-  assign start   = accept & first & ~discard & (~open | marker);
-  assign early   = accept & first & ~discard & open & marker;
-  assign extend  = accept & first & ~discard & open & ~marker;
+    first         = (now.beat == 4'd0) & ~now.dropping & ~now.padding;
+    slot_free     = (now.slot_a == '0) | (now.slot_b == '0);
+    discard       = ~now.enable | (~now.open & ~now.chain & ~marker);
+    processed_now = first ? ~discard : now.processed;
+    pad           = now.padding & slot_free & ~(now.snap_set ? now.set_busy[1] : now.set_busy[0]);
 
-  assign processed_now = first ? ~discard : processed;
-  assign take          = accept & processed_now;
-  assign pad           = padding & slot_free & ~set_busy[snap_set];
-  assign step          = (take & ~dropping) | pad;
+    next.opening    = accept & first;
+    next.start      = accept & first & ~discard & (~now.open | marker);
+    next.early      = accept & first & ~discard & now.open & marker;
+    next.extend     = accept & first & ~discard & now.open & ~marker;
+    next.step       = (accept & processed_now & ~now.dropping) | pad;
+    next.beat_error = accept & ~now.dropping & (tlast ^ (now.beat == 4'd15));
 
-  assign beat_error = accept & ~dropping & (s_axis_tlast ^ (beat == 4'd15));
-  assign snap_end   = (accept & s_axis_tlast & (dropping | (beat == 4'd15) | ~processed_now)) |
-                      (pad & (beat == 4'd15));
+    // Closing rules
+    snap_end   = (accept & tlast & (now.dropping | (now.beat == 4'd15) | ~processed_now)) |
+                 (pad & (now.beat == 4'd15));
+    close_end  = snap_end & processed_now & (now.last_snapshot | now.stop_pending | ~now.enable);
+    next.close = (now.open & ~now.enable & first) | next.early | close_end;
 
-  // Closing rules
-  logic close_idle;
-  logic close_end;
-  logic close;
-
-  assign close_idle = open & ~enable & first;
-  assign close_end  = snap_end & processed_now & (last_snapshot | stop_pending | ~enable);
-  assign close      = close_idle | early | close_end;
-
-  // Next state
-  logic [3:0]           beat_next;
-  logic                 dropping_next;
-  logic                 padding_next;
-  logic                 processed_next;
-  logic                 snap_set_next;
-  logic                 open_next;
-  logic                 open_set_next;
-  logic                 chain_next;
-  logic [SLOT_BITS-1:0] slot_a_next;
-  logic [SLOT_BITS-1:0] slot_b_next;
-  logic                 slot_free_next;
-  logic                 first_next;
-  logic                 ready_next;
-
-  always_comb begin
-    beat_next     = beat;
-    dropping_next = dropping;
-    padding_next  = padding;
-
-    if (dropping) begin
-      if (accept & s_axis_tlast) begin
-        dropping_next = 1'b0;
+    // Framing
+    next.beat     = now.beat;
+    next.dropping = now.dropping;
+    next.padding  = now.padding;
+    if (now.dropping) begin
+      if (accept & tlast) begin
+        next.dropping = 1'b0;
       end
     end else if (accept | pad) begin
-      beat_next = beat + 4'd1;
-      if (accept & s_axis_tlast & (beat != 4'd15)) begin
+      next.beat = now.beat + 4'd1;
+      if (accept & tlast & (now.beat != 4'd15)) begin
         if (processed_now) begin
-          padding_next = 1'b1;
+          next.padding = 1'b1;
         end else begin
-          beat_next = 4'd0;
+          next.beat = 4'd0;
         end
-      end else if (accept & ~s_axis_tlast & (beat == 4'd15)) begin
-        dropping_next = 1'b1;
-      end else if (pad & (beat == 4'd15)) begin
-        padding_next = 1'b0;
+      end else if (accept & ~tlast & (now.beat == 4'd15)) begin
+        next.dropping = 1'b1;
+      end else if (pad & (now.beat == 4'd15)) begin
+        next.padding = 1'b0;
       end
     end
-  end
 
-  assign processed_next = (accept & first) ? ~discard : processed;
-  assign snap_set_next  = (accept & first) ? (open_set ^ start) : snap_set;
-  assign open_next      = start | (open & ~close);
-  assign open_set_next  = open_set ^ start;
-  assign chain_next     = enable & ~start & (chain | (close_end & last_snapshot & ~stop_pending));
+    // Integration
+    next.processed = (accept & first) ? ~discard : now.processed;
+    next.snap_set  = (accept & first) ? (now.open_set ^ next.start) : now.snap_set;
+    next.open      = next.start | (now.open & ~next.close);
+    next.open_set  = now.open_set ^ next.start;
+    next.chain     = now.enable & ~next.start &
+                     (now.chain | (close_end & now.last_snapshot & ~now.stop_pending));
 
-  // A slot is used by every beat of a processed snapshot, dropped or padded
-  // ones too, and by nothing else.
-  always_comb begin
-    slot_a_next = (slot_a == '0) ? '0 : slot_a - 1'b1;
-    slot_b_next = (slot_b == '0) ? '0 : slot_b - 1'b1;
-    if (take | pad) begin
-      if (slot_a == '0) begin
-        slot_a_next = SLOT_LAST;
+    // A slot is used by every beat of a processed snapshot, dropped or padded
+    // ones too, and by nothing else.
+    next.slot_a = (now.slot_a == '0) ? '0 : now.slot_a - 1'b1;
+    next.slot_b = (now.slot_b == '0) ? '0 : now.slot_b - 1'b1;
+    if ((accept & processed_now) | pad) begin
+      if (now.slot_a == '0) begin
+        next.slot_a = SLOT_LAST;
       end else begin
-        slot_b_next = SLOT_LAST;
+        next.slot_b = SLOT_LAST;
       end
     end
-  end
 
-  assign slot_free_next = (slot_a_next == '0) | (slot_b_next == '0);
-  assign first_next     = (beat_next == 4'd0) & ~dropping_next & ~padding_next;
-
-  // Ready for the next cycle
-  // Beat 0 waits for a slot unless ENABLE will be low, since only its own
-  // marker says whether it starts an integration. When it is certain to start
-  // one (the last closed by count) it also waits for its set. A marked beat 0
-  // that finds its set busy is taken, and beat 1 is held instead.
-  always_comb begin
-    if (!init_done) begin
-      ready_next = 1'b0;
+    // Ready for the next cycle
+    // Beat 0 waits for a slot unless ENABLE will be low. When it is certain to
+    // start an integration (the last closed by count) it also waits for its
+    // set. When only its own marker decides and that set is busy, ready stays
+    // low for one cycle so that the offered marker can be looked at first.
+    slot_free_next = (next.slot_a == '0) | (next.slot_b == '0);
+    first_next     = (next.beat == 4'd0) & ~next.dropping & ~next.padding;
+    new_set_busy   = next.open_set ? now.set_busy[0] : now.set_busy[1];
+    snap_set_busy  = next.snap_set ? now.set_busy[1] : now.set_busy[0];
+    next.marker_gate = first_next & now.enable_next & ~next.chain & new_set_busy;
+    if (!now.init_done) begin
+      next.ready = 1'b0;
     end else if (first_next) begin
-      ready_next = ~enable_next | (slot_free_next & ~(chain_next & set_busy[~open_set_next]));
-    end else if (padding_next) begin
-      ready_next = 1'b0;
-    end else if (processed_next) begin
-      ready_next = slot_free_next & ~set_busy[snap_set_next];
+      next.ready = ~now.enable_next | (slot_free_next & ~(next.chain & new_set_busy));
+    end else if (next.padding) begin
+      next.ready = 1'b0;
+    end else if (next.processed) begin
+      next.ready = slot_free_next & ~snap_set_busy;
     end else begin
-      ready_next = 1'b1;
+      next.ready = 1'b1;
+    end
+
+    return next;
+  endfunction
+
+  // The decision is worked out for each value of the marker and TLAST, and
+  // the port signals only pick one. This keeps the input ports a few gates
+  // from every register, since they arrive late in the cycle.
+  present_t  present;
+  logic      accept;
+  decision_t idle;
+  decision_t taken [2][2];
+  decision_t next;
+
+  assign present = {beat, dropping, padding, processed, snap_set, open, open_set, chain, slot_a, slot_b,
+                    enable, enable_next, init_done, set_busy, last_snapshot, stop_pending};
+  assign accept  = s_axis_tvalid & s_axis_tready;
+  assign idle    = decide(present, 1'b0, 1'b0, 1'b0);
+
+  for (genvar m = 0; m < 2; m++) begin : g_marker
+    for (genvar t = 0; t < 2; t++) begin : g_tlast
+      assign taken[m][t] = decide(present, 1'b1, 1'(m), 1'(t));
     end
   end
+
+  assign next = accept ? taken[s_axis_tuser[2]][s_axis_tlast] : idle;
+
+  // Beat 0 offered and held, its marker stable by the stream's rules
+  logic held_first;
+  logic ready_next;
+
+  assign held_first = s_axis_tvalid & ~s_axis_tready & (beat == 4'd0) & ~dropping & ~padding;
+  assign ready_next = next.ready & (~next.marker_gate | (held_first & ~s_axis_tuser[2]));
 
   // State registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,17 +256,17 @@ module xeng_ingress #(
       stop_pending  <= 1'b0;
     end else begin
       s_axis_tready <= ready_next;
-      beat          <= beat_next;
-      dropping      <= dropping_next;
-      padding       <= padding_next;
-      processed     <= processed_next;
-      snap_set      <= snap_set_next;
-      slot_a        <= slot_a_next;
-      slot_b        <= slot_b_next;
-      open          <= open_next;
-      open_set      <= open_set_next;
-      chain         <= chain_next;
-      stop_pending  <= ~close & (stop_pending | (open & ~enable));
+      beat          <= next.beat;
+      dropping      <= next.dropping;
+      padding       <= next.padding;
+      processed     <= next.processed;
+      snap_set      <= next.snap_set;
+      slot_a        <= next.slot_a;
+      slot_b        <= next.slot_b;
+      open          <= next.open;
+      open_set      <= next.open_set;
+      chain         <= next.chain;
+      stop_pending  <= ~next.close & (stop_pending | (open & ~enable));
     end
   end
 
@@ -232,11 +280,11 @@ module xeng_ingress #(
       snap_channel <= '0;
       snap_write   <= 1'b0;
       snap_error   <= 1'b0;
-    end else if (accept & first) begin
+    end else if (next.opening) begin
       snap_channel <= channel;
-      snap_write   <= start ? ch_en[channel] : open_ch_en[channel];
-      snap_error   <= beat_error;
-    end else if (beat_error) begin
+      snap_write   <= next.start ? ch_en[channel] : open_ch_en[channel];
+      snap_error   <= next.beat_error;
+    end else if (next.beat_error) begin
       snap_error <= 1'b1;
     end
   end
@@ -247,38 +295,50 @@ module xeng_ingress #(
       remaining     <= '0;
       last_snapshot <= 1'b0;
       open_ch_en    <= '0;
-    end else if (start) begin
+    end else if (next.start) begin
       remaining     <= int_len - 16'd1;
       last_snapshot <= (int_len == 16'd1);
       open_ch_en    <= ch_en;
-    end else if (extend) begin
+    end else if (next.extend) begin
       remaining     <= remaining - 16'd1;
       last_snapshot <= (remaining == 16'd1);
     end
   end
 
   // Row pairs to the row engine
+  // The port register takes the data bus in every cycle, so the late TVALID
+  // drives no enables here. It is the Y beat in the cycle of row_valid, and
+  // the X beat is copied from it one cycle after its acceptance.
   logic [63:0] beat_data;
+  logic        x_pending;
 
-  assign beat_data = padding ? 64'd0 : s_axis_tdata;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= '0;
+      x_pending <= 1'b0;
+    end else begin
+      beat_data <= padding ? 64'd0 : s_axis_tdata;
+      x_pending <= next.step & ~beat[0];
+    end
+  end
+
+  assign row_y = beat_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_x <= '0;
-    end else if (step & ~beat[0]) begin
+    end else if (x_pending) begin
       row_x <= beat_data;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_y     <= '0;
       row_index <= '0;
       row_tag   <= '0;
-    end else if (step & beat[0]) begin
-      row_y     <= beat_data;
+    end else if (next.step & beat[0]) begin
       row_index <= beat[3:1];
-      row_tag   <= {snap_set, snap_channel, snap_write & ~snap_error & ~beat_error};
+      row_tag   <= {snap_set, snap_channel, snap_write & ~snap_error & ~next.beat_error};
     end
   end
 
@@ -292,12 +352,12 @@ module xeng_ingress #(
       early_mark  <= 1'b0;
       frame_error <= 1'b0;
     end else begin
-      row_valid   <= step & beat[0];
-      close_valid <= close;
+      row_valid   <= next.step & beat[0];
+      close_valid <= next.close;
       close_set   <= open_set;
       close_ch_en <= open_ch_en;
-      early_mark  <= early;
-      frame_error <= beat_error;
+      early_mark  <= next.early;
+      frame_error <= next.beat_error;
     end
   end
 

@@ -1,8 +1,9 @@
 // Accumulator lane. A beam from its power unit is read through port A of its
-// SRAM in the cycle it arrives, the SRAM word is registered one cycle later,
-// the saturated sum is registered after that, and the sum is written through
-// port B in the third cycle after the read. The lane also marks the write slot
-// of each snapshot's last beam, written or not, for the readout's due count.
+// SRAM in the cycle it arrives. The SRAM word is registered one cycle later,
+// the bottom of the sum after that, the saturated sum after that, and the sum
+// is written through port B in the fourth cycle after the read. The lane
+// also marks the write slot of each snapshot's last beam, written or not, for
+// the readout's due count.
 module xeng_lane #(
   parameter int LANES = 4
 ) (
@@ -43,10 +44,11 @@ module xeng_lane #(
   assign beam_addr  = {pw_tag[2:1], pw_kx, pw_ky[3:2]};
 
   // Read
-  always_comb begin
-    read_en = '0;
-    read_en[beam_set][beam_bank] = beam_write;
-  end
+  // SRAM b of set s is entry s * BANKS + b of the flattened port arrays
+  logic [1:0] beam_sram;
+
+  assign beam_sram = (BANKS == 2) ? {beam_set, beam_bank} : {1'b0, beam_set};
+  assign read_en   = (2 * BANKS)'(beam_write) << beam_sram;
 
   assign read_addr = beam_addr;
 
@@ -102,12 +104,71 @@ module xeng_lane #(
     end
   end
 
-  // Saturating add
-  logic [31:0] old_sum;
-  logic [32:0] new_sum;
+  // Bottom 11 bits of the sum
+  // The add is split over two stages, so each carries at most an 11-bit
+  // carry chain. The top 10 bits and their increment wait for the carry.
+  logic [1:0]            sram_2;
+  logic [2*BANKS*32-1:0] read_flat;
+  logic [31:0]           old_sum;
+  logic [11:0]           bottom_sum;
 
-  assign old_sum = read_data[set_2][bank_2];
-  assign new_sum = {1'b0, old_sum} + {11'd0, power_2};
+  assign sram_2     = (BANKS == 2) ? {set_2, bank_2} : {1'b0, set_2};
+  assign read_flat  = read_data;
+  assign old_sum    = read_flat[sram_2 * 32 +: 32];
+  assign bottom_sum = {1'b0, old_sum[10:0]} + {1'b0, power_2[10:0]};
+
+  logic        write_3;
+  logic        last_3;
+  logic        set_3;
+  logic        bank_3;
+  logic [7:0]  addr_3;
+  logic [11:0] bottom_3;
+  logic [10:0] middle_3;
+  logic [10:0] middle_power_3;
+  logic [9:0]  top_3;
+  logic [9:0]  top_next_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_3        <= 1'b0;
+      last_3         <= 1'b0;
+      set_3          <= 1'b0;
+      bank_3         <= 1'b0;
+      addr_3         <= '0;
+      bottom_3       <= '0;
+      middle_3       <= '0;
+      middle_power_3 <= '0;
+      top_3          <= '0;
+      top_next_3     <= '0;
+    end else begin
+      write_3        <= write_2;
+      last_3         <= last_2;
+      set_3          <= set_2;
+      bank_3         <= bank_2;
+      addr_3         <= addr_2;
+      bottom_3       <= bottom_sum;
+      middle_3       <= old_sum[21:11];
+      middle_power_3 <= power_2[21:11];
+      top_3          <= old_sum[31:22];
+      top_next_3     <= old_sum[31:22] + 10'd1;
+    end
+  end
+
+  // Middle 11 bits and saturation
+  logic [11:0] middle_sum;
+  logic [31:0] new_sum;
+
+  assign middle_sum = {1'b0, middle_3} + {1'b0, middle_power_3} + {11'd0, bottom_3[11]};
+
+  always_comb begin
+    if (!middle_sum[11]) begin
+      new_sum = {top_3, middle_sum[10:0], bottom_3[10:0]};
+    end else if (top_next_3 == 10'd0) begin
+      new_sum = 32'hFFFF_FFFF;
+    end else begin
+      new_sum = {top_next_3, middle_sum[10:0], bottom_3[10:0]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,12 +178,11 @@ module xeng_lane #(
       done_valid <= 1'b0;
       done_set   <= 1'b0;
     end else begin
-      write_en                 <= '0;
-      write_en[set_2][bank_2]  <= write_2;
-      write_addr               <= addr_2;
-      write_data               <= new_sum[32] ? 32'hFFFF_FFFF : new_sum[31:0];
-      done_valid               <= last_2;
-      done_set                 <= set_2;
+      write_en   <= (2 * BANKS)'(write_3) << ((BANKS == 2) ? {set_3, bank_3} : {1'b0, set_3});
+      write_addr <= addr_3;
+      write_data <= new_sum;
+      done_valid <= last_3;
+      done_set   <= set_3;
     end
   end
 

@@ -51,6 +51,9 @@ module xeng_readout (
   assign pop           = queue_valid[0] & m_axis_tready;
 
   // Per-set state
+  // A snapshot counts as in flight from its first row pair to the write slot
+  // of its last beam. Row pairs of one set are at least 64 STEP cycles apart,
+  // so at most three are in flight at either size.
   logic [1:0][3:0] set_ch_en;
   logic [1:0][1:0] in_flight;
   logic [1:0][3:0] due_count;
@@ -262,52 +265,56 @@ module xeng_readout (
   assign clear_addr = stage2_addr;
 
   // Output queue, entry 0 drives the port
-  logic [31:0] push_data;
-  logic [3:0]  kept;
-  logic [3:0]  slot;
+  typedef struct packed {
+    logic [31:0] data;
+    logic        last;
+    logic [1:0]  user;
+    logic        final_word;
+    logic        set;
+  } entry_t;
 
-  logic [3:0][31:0] entry_data;
-  logic [3:0]       entry_last;
-  logic [3:0][1:0]  entry_user;
-  logic [3:0]       entry_final;
-  logic [3:0]       entry_set;
+  entry_t [3:0] entry;
+  entry_t       incoming;
+  logic [255:0] acc_flat;
+  logic [31:0]  read_word;
 
-  assign push_data = acc_data[stage2_set][stage2_bank];
-  assign kept      = pop ? {1'b0, queue_valid[3:1]} : queue_valid;
-  assign slot      = stage2_valid ? (kept ^ {kept[2:0], 1'b1}) : 4'd0;
+  assign acc_flat  = acc_data;
+  assign read_word = acc_flat[{stage2_set, stage2_bank} * 32 +: 32];
+  assign incoming  = {read_word, stage2_last, stage2_addr[7:6], stage2_final, stage2_set};
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_valid <= '0;
-      entry_data  <= '0;
-      entry_last  <= '0;
-      entry_user  <= '0;
-      entry_final <= '0;
-      entry_set   <= '0;
-    end else begin
-      queue_valid <= kept | slot;
-      for (int i = 0; i < 4; i++) begin
-        if (slot[i]) begin
-          entry_data[i]  <= push_data;
-          entry_last[i]  <= stage2_last;
-          entry_user[i]  <= stage2_addr[7:6];
-          entry_final[i] <= stage2_final;
-          entry_set[i]   <= stage2_set;
-        end else if (pop & (i < 3)) begin
-          entry_data[i]  <= entry_data[(i + 1) % 4];
-          entry_last[i]  <= entry_last[(i + 1) % 4];
-          entry_user[i]  <= entry_user[(i + 1) % 4];
-          entry_final[i] <= entry_final[(i + 1) % 4];
-          entry_set[i]   <= entry_set[(i + 1) % 4];
-        end
+  // The queue's next contents are formed both with and without a pop, and
+  // TREADY only picks one, since it arrives late in the cycle.
+  logic   [1:0][3:0] kept;
+  logic   [1:0][3:0] slot;
+  entry_t [1:0][3:0] shifted;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pop
+    assign kept[p] = (p == 1) ? {1'b0, queue_valid[3:1]} : queue_valid;
+    assign slot[p] = stage2_valid ? (kept[p] ^ {kept[p][2:0], 1'b1}) : 4'd0;
+
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      if (p == 1 && i < 3) begin : g_move
+        assign shifted[p][i] = slot[p][i] ? incoming : entry[i + 1];
+      end else begin : g_hold
+        assign shifted[p][i] = slot[p][i] ? incoming : entry[i];
       end
     end
   end
 
-  assign m_axis_tdata = entry_data[0];
-  assign m_axis_tlast = entry_last[0];
-  assign m_axis_tuser = entry_user[0];
-  assign queue_final  = entry_final[0];
-  assign queue_set    = entry_set[0];
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      entry       <= '0;
+    end else begin
+      queue_valid <= pop ? (kept[1] | slot[1]) : (kept[0] | slot[0]);
+      entry       <= pop ? shifted[1] : shifted[0];
+    end
+  end
+
+  assign m_axis_tdata = entry[0].data;
+  assign m_axis_tlast = entry[0].last;
+  assign m_axis_tuser = entry[0].user;
+  assign queue_final  = entry[0].final_word;
+  assign queue_set    = entry[0].set;
 
 endmodule

@@ -48,7 +48,7 @@ module xeng_regs (
   assign reserved = (word == 10'd8) | (word[9:2] == 8'd3);
 
   // Core-reset flag and acknowledge, seen from pclk
-  logic core_alive_n;
+  logic core_reset_pclk_n;
   logic core_down;
   logic core_ack;
   logic ack_seen;
@@ -57,7 +57,7 @@ module xeng_regs (
     .clk       (pclk),
     .rst_n_in  (core_reset_pin_n),
     .test_mode (test_mode),
-    .rst_n_out (core_alive_n)
+    .rst_n_out (core_reset_pclk_n)
   );
 
   xeng_sync #(
@@ -66,7 +66,7 @@ module xeng_regs (
   ) u_flag_sync (
     .clk   (pclk),
     .rst_n (apb_rst_n),
-    .d     (~core_alive_n),
+    .d     (~core_reset_pclk_n),
     .q     (core_down)
   );
 
