@@ -22,3 +22,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[[fault]]
+patch = "tests/faults/fourstate_unreset.patch"
+command = "scripts/fourstate.sh build/fault-fourstate"
+says = "FOURSTATE FAIL"

@@ -66,7 +66,7 @@ module fourstate_tb;
   always @(negedge clk) begin
     if (rst_n) begin
       samples = samples + 1;
-      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, scan_out})) begin
+      if ((^{s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, scan_out}) === 1'bx) begin
         if (unknown < 10)
           $display("UNKNOWN core control at %0t: tready=%b tvalid=%b tlast=%b tuser=%b",
                    $time, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser);
@@ -78,7 +78,7 @@ module fourstate_tb;
   // APB-side controls
   always @(negedge pclk) begin
     if (presetn) begin
-      if ($isunknown({apb_pready, apb_pslverr})) begin
+      if ((^{apb_pready, apb_pslverr}) === 1'bx) begin
         if (unknown < 10)
           $display("UNKNOWN APB control at %0t: pready=%b pslverr=%b", $time, apb_pready, apb_pslverr);
         unknown = unknown + 1;

@@ -1,0 +1,133 @@
+# Build of the xeng slice: flow stages through placement, checks and sign-off
+
+LANES   ?= 2
+THREADS ?= 8
+
+WORK := $(CURDIR)/build/flow-lanes$(LANES)
+
+RESULTS := $(WORK)/results/ihp-sg13g2/xeng/base
+LOGS    := $(WORK)/logs/ihp-sg13g2/xeng/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/xeng/base
+STAMPS  := $(WORK)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+       NUM_CORES=$(THREADS) LANES=$(LANES)
+
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+RTL := $(shell grep -o '"rtl/[^"]*"' design.json | tr -d '"')
+
+.PHONY: all ci model-check fourstate synth floorplan global-place place ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
+all: place
+
+# Stage inputs by content
+# A stamp holds the hash of a stage's inputs and is rewritten only when the
+# hash changes, so a stage reruns exactly when what it reads has changed.
+section = sed -n '/^\# $(1)$$/,/^\# [a-z]*$$/p' flow/config.mk
+common  = sed -n '1,/^\# synthesis$$/p' flow/config.mk
+
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@{ $(common); $(call section,$(1)); cat $(2) /dev/null; echo "LANES=$(LANES)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call write_stamp,synthesis,$(RTL) constraints/xeng_flow.sdc constraints/xeng_func.sdc constraints/xeng_shift.sdc flow/check_sdc.tcl)
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
+	$(call write_stamp,floorplan,$(RESULTS)/1_2_yosys.v flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl flow/supply_check.tcl)
+
+$(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call write_stamp,placement,$(STAMPS)/floorplan flow/scan_stitch.tcl)
+
+$(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call write_stamp,placement,$(STAMPS)/global_place flow/place_repair.tcl)
+
+# Stages
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-synth-report
+	@for mode in flow func shift; do \
+	  echo "check: constraints/xeng_$$mode.sdc"; \
+	  CHECK_ODB=$@ CHECK_SDC=constraints/xeng_$$mode.sdc LIB_FILES="$(SLOW_LIBS)" \
+	    $(OPENROAD) flow/check_sdc.tcl > $(LOGS)/1_4_check_$$mode.log 2>&1 \
+	    || { tail -5 $(LOGS)/1_4_check_$$mode.log; rm -f $@; exit 1; }; \
+	done
+
+# Scan replacement recreates every flop, and the SDC that the floorplan
+# writes back has lost the exceptions on flop pins, so placement reads the
+# project's flow SDC again.
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+	cp constraints/xeng_flow.sdc $(RESULTS)/2_floorplan.sdc
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(STAMPS)/detail_place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(WORK)
+
+# Checks
+# These read what the flow has built and never rebuild it.
+PLACED ?= $(RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.txt
+	@tail -1 $(REPORTS)/check_floorplan.txt | grep -q "check_floorplan: pass"
+
+area-report:
+	AREA_ODB=$(PLACED) $(OPENROAD) scripts/area_report.tcl | grep -v '^\[INFO' | tee $(REPORTS)/area.txt
+
+# Placed timing in functional mode
+timing-report:
+	TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/xeng_func.sdc SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(OPENROAD) scripts/report_timing.tcl | grep -v '^\[INFO' | tee $(REPORTS)/timing_func.txt
+
+# Sign-off's early checks on the placed database, in this flow's own folder
+early:
+	signoff run signoff/xeng.toml -j $(THREADS) --early $(PLACED) --out $(WORK)/signoff-early
+
+# CI runs synthesis through global placement and the checks on it.
+ci-flow: global-place
+	$(MAKE) --no-print-directory check-floorplan area-report early
+
+# Layout picture for the documents
+layout-image:
+	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) scripts/layout_dump.tcl
+	klayout -zz -rd boxes=$(REPORTS)/layout_boxes.txt -rd png=doc/layout.png -r scripts/layout_image.py
+
+# Project checks
+model-check:
+	python3 model/check_model.py
+
+fourstate:
+	scripts/fourstate.sh build/fourstate
+
+# CI: the bench and its mutants on six threads beside the flow on eight
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+ci:
+	@mkdir -p build
+	signoff run signoff/xeng.toml -j 6 --only $(FUNCTION_CHECKS) --out build/ci-function > build/ci-function.log 2>&1 & echo $$! > build/ci-function.pid
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory ci-flow THREADS=8
+	@pid=$$(cat build/ci-function.pid); \
+	  while kill -0 $$pid 2>/dev/null; do sleep 5; done; \
+	  cat build/ci-function.log; \
+	  grep -q "^SIGNOFF PARTIAL" build/ci-function.log || { echo "CI: function checks failed"; exit 1; }
+	@echo "CI: pass"

@@ -1,0 +1,251 @@
+===========
+Constraints
+===========
+
+The slice has two clock inputs and two timing modes. In functional mode
+``clk`` runs the core at 133 MHz and ``pclk`` the APB interface at 50 MHz,
+asynchronous to each other. In scan shift both clock ports run at 25 MHz with
+``scan_en`` and ``test_mode`` high. Each mode has its own SDC, read by
+sign-off, and the implementation flow reads a third one that closes both
+modes at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - Purpose
+   * - ``constraints/xeng_func.sdc``
+     - sign-off, mode ``func``
+     - functional timing, ``scan_en`` and ``test_mode`` held at 0
+   * - ``constraints/xeng_shift.sdc``
+     - sign-off, mode ``shift``
+     - scan shift, ``scan_en`` and ``test_mode`` held at 1
+   * - ``constraints/xeng_flow.sdc``
+     - synthesis, floorplan and placement
+     - functional clocks with ``scan_en`` and ``test_mode`` free
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Relation
+   * - ``clk``
+     - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - asynchronous to ``pclk``
+   * - ``pclk``
+     - ``pclk``
+     - 20 ns
+     - 40 ns
+     - asynchronous to ``clk``
+
+Every clock has an uncertainty of 0.22 ns for setup and 0.05 ns for hold.
+Cell and net delays are derated by 5% in both directions (early 0.95, late
+1.05). Every input is driven by ``sg13g2_buf_4``, clock ports included, every
+output drives 20 fF, and the fanout limit is 8, which is the library's own
+default and is stated so that repair honours it.
+
+Both clocks are created on ports and propagated once the tree is built. The
+tree is later work; until then the clocks are ideal.
+
+Port budgets
+============
+
+Every port delay counts from the mean arrival of its clock at the registers
+(``at_mean_arrival`` of the sign-off kit's ``sdc.tcl``), so that the budgets
+stay right after the tree is built. Before the tree this is the plain clock
+edge. The minimum delay of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` in and out
+     - ``shift`` in and out
+   * - input stream ``s_axis_*``
+     - ``clk``
+     - 3.75 ns
+     - 8 ns
+   * - output stream ``m_axis_*``
+     - ``clk``
+     - 3.0 ns
+     - 8 ns
+   * - APB ``apb_*``
+     - ``pclk``
+     - 9.0 ns
+     - 8 ns
+   * - ``rst_n``
+     - ``clk``
+     - 3.75 ns
+     - 8 ns
+   * - ``presetn``
+     - ``pclk``
+     - 3.75 ns
+     - 8 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 3.75 ns
+     - 8 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 3.75 ns
+     - 8 ns
+
+The shift budget is 20% of the 40 ns shift period on every port. Scan chain
+7 holds the ``pclk`` flops, so its ports are timed against ``pclk``. The
+resets and the quiet scan ports keep the budget of any other core port in
+functional mode, so that no port is left without a delay.
+
+Mode settings
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - scan multiplexers pass ``D``, reset synchronisers and clock gates
+       work, SRAMs enabled by the logic
+   * - ``shift``
+     - 1
+     - 1
+     - scan multiplexers pass ``SCD``, reset pins reach the flops directly,
+       clock gates open, SRAM enables held low
+   * - flow
+     - free
+     - free
+     - both the functional and the shift paths of every scan flop are timed
+
+Neither reset is held by case analysis in any mode.
+
+Exceptions
+==========
+
+Every exception stands in all three files with the same comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Paths
+     - Reason
+   * - ``set_max_delay 7.5 -ignore_clock_latency``
+     - ``pclk`` to ``clk`` and ``clk`` to ``pclk``
+     - The APB request, acknowledge, held fields and read data cross between
+       asynchronous clocks. A bound of one core period, independent of the
+       trees, keeps the held fields settled at least one core cycle before
+       the synchronised request is acted on, and the read data before the
+       synchronised acknowledge.
+   * - ``set_false_path -hold``
+     - to ``D`` of ``u_regs/u_request_sync`` and ``u_regs/u_ack_sync``
+       first stages
+     - A first stage samples a foreign clock's signal, so its hold check
+       against that clock has no meaning. The held fields and read data keep
+       their hold checks.
+   * - ``set_false_path -hold``
+     - from ``rst_n`` to ``pclk`` registers
+     - ``rst_n`` sets the APB side's core-reset flag at once and is released
+       there through the flag's own synchroniser.
+   * - ``set_false_path -hold`` (flow only)
+     - from ``scan_en`` and ``test_mode``
+     - Both are static in every mode that sign-off times, so hold buffers on
+       their trees would serve no mode.
+
+There is no clock group and no full false path, so every crossing keeps a
+setup bound.
+
+The flow's SDC
+==============
+
+The flow closes one SDC in which ``scan_en`` and ``test_mode`` are free, so
+that the functional path into each scan flop's ``D`` and the shift path into
+its ``SCD`` are both timed and both get hold repair. Its clocks are the
+functional ones, which makes every shift path a 7.5 ns or 20 ns path, far
+tighter than the 40 ns of shift. The scan ports therefore take 20% of their
+functional clock's period (1.5 ns against ``clk``, 4 ns against ``pclk``)
+rather than of the shift period, and ``scan_en`` and ``test_mode`` are timed
+like a scan input. With ``test_mode`` free, ``rst_n`` also reaches every
+core flop through the reset synchronisers' test bypass, a path that only
+shift uses, so it too gets 20% of the core period in the flow rather than
+3.75 ns. Hold does not depend on the period, so hold repair in the flow
+covers shift hold too.
+
+Scan replacement recreates every flop, and the SDC that the floorplan stage
+writes back loses the exceptions on flop pins. The make flow therefore hands
+the project's own flow SDC to placement again.
+
+SRAM clock branch
+=================
+
+The SRAM clock pins get their own branch of the tree, arriving earlier than
+the mean register clock by an offset ``d``. We derive ``d`` at the slow
+corner from the SRAM's Liberty and the scan flop (``sg13g2_sdfrbpq_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless noted)
+     - Value
+   * - SRAM clock to output
+     - 5.32 ns
+   * - SRAM address setup, data setup
+     - -0.6 ns, -0.8 ns
+   * - SRAM enable (``MEN``, ``WEN``) setup
+     - 0.45 ns
+   * - SRAM address hold, data hold
+     - 0.85 ns, 1.03 ns (fast corner 0.34 ns, 0.40 ns)
+   * - scan flop clock to output, 23 fF
+     - 0.39 ns (fast corner 0.17 ns)
+   * - scan flop setup
+     - about 0.25 ns
+
+Read path, from an SRAM output to its register: the data leaves at
+``-d + 1.05 x 5.32`` and must arrive by ``7.5 - 0.22 - 0.25``. The slack is
+``1.44 + d`` less the wire, so every ns of offset is a ns of read slack.
+
+Hold at the SRAM inputs: a register's output, at ``0.95 x 0.39 = 0.37`` ns
+after the mean edge, must come ``hold + 0.05`` after the SRAM's edge at
+``-d``. For the address this needs ``d >= 0.85 + 0.05 - 0.37 = 0.53`` ns,
+for the data ``d >= 0.71`` ns. The enables need no offset.
+
+Setup at the SRAM inputs: a register's output through the port multiplexers
+(about 1.5 ns) must arrive by ``7.5 - d - 0.22 - 0.45``. With ``d`` = 0.5 ns
+this leaves about 4 ns, so the offset does not bind here until it passes
+4 ns.
+
+We take ``d`` = 0.5 ns, balanced within 0.1 ns among the ten SRAMs. It lets
+the address hold be met by a register's own clock to output, leaves about
+0.2 ns of hold padding on the data inputs (the write-data multiplexers of
+the accumulators give part of it), and adds 0.5 ns to the read slack. At the
+fast corner the offset shrinks with the buffer delays to about 0.25 ns,
+against an address hold of 0.34 ns and a clock to output of 0.17 ns, so
+hold repair at the fast corner adds little. A larger offset would help the
+read path further but moves the SRAMs away from the registers they exchange
+data with in the same cycle, which sign-off holds within 500 ps of the mean
+where a design has macros.
+
+The tree that realises this branch is built with the clock tree stage.
+
+Checks in the flow
+==================
+
+After synthesis, ``flow/check_sdc.tcl`` reads each of the three SDC files
+on the netlist in a session of its own. The build stops when any object
+that an SDC names matches nothing, or when ``check_setup`` reports anything
+(an unconstrained endpoint, an unclocked register, a port without a delay).
+After the scan chains are stitched, the placement stage repeats the
+``check_setup`` test on the flow's SDC.

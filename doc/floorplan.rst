@@ -1,0 +1,336 @@
+=========
+Floorplan
+=========
+
+The slice is a 1.6:1 rectangle, wider east to west, with its ten SRAMs in a
+stack of five rows along the south edge. The logic that feeds the stack sits
+in a band across the top, the lanes that read, add and write the
+accumulators sit in two channels inside the stack, and the power lanes, the
+register file and the readout sit in corridors at the stack's west and east
+ends. The input stream enters on the west edge beside the top band, the
+output stream leaves on the east edge, and APB, clocks, resets and scan
+enter from the north. The south edge abuts the next slice and carries no
+pin.
+
+.. image:: layout.png
+
+The flow that builds it is ``flow/config.mk`` with its hook scripts, run by
+``make`` (``make place`` for the placed database). The scripts find the
+SRAMs by master name and their roles by instance name, so they hold as long
+as the RTL keeps the names below.
+
+Die and core
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 1905.12 x 1190.70 um (aspect ratio 1.600)
+   * - core
+     - 1876.32 x 1168.02 um, inset 14.4 um (30 sites) east and west and
+       11.34 um (3 rows) north and south
+   * - core area
+     - 2,191,599 um^2
+   * - macro area (ten SRAMs, 702.83 x 136.97 um each)
+     - 962,666 um^2
+   * - core less macros
+     - 1,228,933 um^2
+   * - scan-inserted netlist at the floorplan (``LANES`` = 4)
+     - 640,661 um^2, 41,008 cells
+   * - utilisation
+     - 52.1%
+
+Utilisation is always the standard-cell area over the core less the
+macros. The die is sized so that the scan-inserted netlist covers 52% of
+that area: the cell area is that of the floorplan stage, after ABC's buffers
+are removed, every flop is swapped for its scan twin and the tie cells are
+split, so it is the netlist that placement starts from. With a core of
+``1.6 H - 28.8`` by ``H - 22.68`` um for a die of ``1.6 H`` by ``H``,
+``640,661 / 0.52 + 962,666`` um^2 of core gives ``H`` = 1190.5 um. We round
+the core to whole rows (309 rows of 3.78 um) and whole sites (3909 of
+0.48 um) and take the die width as 1.6 times the height.
+
+The stack sets a floor that this size clears with room to spare: the rows
+of strips, channels and gaps are 854.85 um high and 1410.66 um wide, so the
+top band is 293 um high and each corridor 233 um wide. A smaller netlist
+shrinks only the top band and the corridors.
+
+The size is a trial until the RTL is frozen. It was taken from the first
+synthesis of the full RTL (run record 01), and the RTL has grown since:
+run 03's netlist covers 53.6%. The size is set again from the frozen RTL's
+netlist by the same rule.
+
+Strip stack
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Bottom edge (um from the core's south edge)
+     - West strip
+     - East strip
+     - Orientation
+     - Pins face
+   * - R1
+     - 0
+     - ``u_acc_s0_l0``
+     - ``u_acc_s0_l2``
+     - MX
+     - up, channel C1
+   * - R2
+     - 216.97
+     - ``u_acc_s1_l0``
+     - ``u_acc_s1_l2``
+     - R0
+     - down, channel C1
+   * - R3
+     - 358.94
+     - ``u_acc_s0_l1``
+     - ``u_acc_s0_l3``
+     - MX
+     - up, channel C2
+   * - R4
+     - 575.91
+     - ``u_acc_s1_l1``
+     - ``u_acc_s1_l3``
+     - R0
+     - down, channel C2
+   * - R5
+     - 717.88
+     - ``u_transpose/u_tbank0``
+     - ``u_transpose/u_tbank1``
+     - MX
+     - up, top band
+
+The master's pins lie along its south edge, so R0 faces them down and MX up.
+The west strip of each row starts at x = 232.80 um from the core's west edge
+and the east strip 5 um after the west one ends, which centres the stack to
+the nearest site.
+
+Each channel is 80 um high: 20 um of halo on each pin edge and 40 um (ten
+rows) for the lane's registers and adders between them. A lane's two SRAMs
+face each other across its half of a channel, so the read data, the sum and
+the write data of one lane stay within 80 um vertically. Back-to-back rows
+(R2 and R3, R4 and R5) and the two strips of a row stand 5 um apart, because
+the macro's Metal3 reaches its side edges and its Metal4 supply pins its
+north edge, where two abutting macros would short or violate spacing.
+
+The strips block Metal1 to Metal4, and Metal5 is horizontal, so no signal
+crosses a strip from south to north. A net between the two channels, or
+between a channel and the top band, goes round the stack through a
+corridor. Logic that joins several channels therefore belongs at the
+stack's ends, which is why the power lanes and the readout belong in the
+corridors (run records 03 and 04 show what happens to the readout when
+placement is left free).
+
+Halos are hard placement blockages: 20 um on a strip's pin edge and 10 um
+on its other edges, clipped to the core. Rows are cut 10 um clear of every
+strip (``flow/rows.tcl``), so no sliver of row is left in the 5 um gaps.
+
+Regions
+=======
+
+The regions are a budget, not fences: placement is free to use any row, and
+the budget shows early where a region is running full. The table gives the
+rows of each region and the cells assigned to it, from the
+floorplan's scan-inserted netlist (``make area-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um^2)
+     - Units
+     - Cells (um^2)
+     - Of rows
+   * - Top band
+     - 550,081
+     - ingress, row engine, transpose, column engine
+     - 409,392
+     - 74.4%
+   * - Channels C1 and C2
+     - 112,866
+     - lanes, SRAM output registers and port multiplexers, SRAM wrappers
+     - 77,354
+     - 68.5%
+   * - West corridor
+     - 194,987
+     - power lanes of SRAMs 0 and 2, register file, resets
+     - 69,945
+     - 35.9%
+   * - East corridor
+     - 194,750
+     - power lanes of SRAMs 1 and 3, readout
+     - 83,970
+     - 43.1%
+
+The top band is above 70% of its rows before the tree and repair. In that
+case the column engine's output stages move into the upper east corridor,
+which has room for them. Global placement does this by itself
+today, since no region is fenced; the run records give the placed share of
+each region.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Range
+     - Layer
+   * - ``s_axis_*``
+     - west
+     - beside the top band, from 20 um above the stack to the core's top
+     - Metal3
+   * - ``m_axis_*``
+     - east
+     - beside the east corridor, from the core's bottom to the stack's top
+     - Metal3
+   * - ``apb_*``
+     - north
+     - west third, above the register file's corridor
+     - Metal2
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - north
+     - within 50 um of the centre, above the middle of the top band
+     - Metal2
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - east third
+     - Metal2
+   * - none
+     - south
+     -
+     -
+
+``flow/pins.tcl`` sets the ranges, and the pin placer orders the pins
+within them after global placement.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch (VDD to VDD)
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+     - 7.56 um
+   * - TopMetal1
+     - vertical straps over the whole core, the block's supply pins
+     - 6.0 um
+     - 100.8 um, VSS 50.4 um after VDD
+   * - Metal5
+     - horizontal straps over each SRAM, alternating VDD and VSS
+     - 2.0 um
+     - 20 um, VSS 10 um after VDD
+   * - TopMetal2
+     - nothing
+     -
+     -
+
+The rails join the TopMetal1 straps by via stacks at every crossing. Over
+each strip the Metal5 straps cross the macro's upright Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and join them and the TopMetal1 straps
+above. ``VDDARRAY!`` joins ``VDD``. The chip's TopMetal2 grid lands on the
+TopMetal1 straps, which are the block's pins; the block puts nothing on
+TopMetal2, so the kit's TopMetal2 spacing rule for wide lines (5 um where
+either line is over 5 um wide and they run side by side for over 50 um) is
+the chip's to meet there.
+
+Pitch
+-----
+
+The static drop limit is 3% per rail, 36 mV at the typical corner's 1.2 V,
+which the block and the chip's grid above split between them. A vectorless estimate on the placed
+database (typical corner, 20% input activity, no clock tree) gives 230 mW,
+of which 207 mW is in the standard cells. Over the core less the macros
+that is 0.17 W/mm^2, or ``J`` = 1.4e-7 A/um^2 at 1.2 V, which we use
+everywhere as the worst case.
+
+* Metal1 rails, fed at TopMetal1 straps 100.8 um apart: each rail carries
+  one row's current, ``i = J x 3.78 um = 5.4e-7 A/um``, through
+  ``0.135 / 0.44 = 0.31 ohm/um``. The drop midway is
+  ``i r P^2 / 8 = 0.21 mV``.
+* Via stacks from a rail to a strap carry ``i x P = 54 uA`` each through
+  about 8 ohm, 0.43 mV.
+* TopMetal1 straps, 6 um wide (0.0035 ohm/um), each serving a 100.8 um wide
+  stripe: if the chip feeds them only every 200 um along their length, the
+  drop between feeds is ``J x 100.8 x 0.0035 x 200^2 / 8 = 0.25 mV``.
+* SRAMs: an SRAM draws up to about 8 mA with both ports busy at full rate
+  (the estimate gives 2.3 mW each). Seven VDD straps of Metal5 cross it,
+  each joined to seven TopMetal1 straps, and a Metal4 pin lies within 9 um
+  of any point of a strap. The lateral drop on Metal5 is under 0.2 mV, and
+  the current per strap is far below Metal5's 2 mA/um.
+
+So the drop inside the block is about 1 mV, under 3% of the 36 mV budget,
+and the rest is left to the chip's grid. The pitches are therefore set by the
+routing, not by the drop. Metal5 is the only signal layer that crosses the
+strips, so it carries no straps between them: over the standard cells the
+rails reach the TopMetal1 straps directly, and Metal5 stays free for the
+horizontal traffic in the channels and the top band. Over a strip the
+straps take 2 um in 10 um, 20% of its Metal5 tracks, which leaves about 260
+tracks per strip for signals crossing it. The 20 um pitch guarantees two
+VDD straps over the 47 um tall ``VDD!`` pin field of each orientation. The
+TopMetal1 pitch of 100.8 um (27 rows) keeps the via stacks, which block
+Metal2 to Metal5, to 6% of the core's width.
+
+These are estimates from hand figures. The sign-off drop analysis runs on
+the routed layout.
+
+Clocking
+========
+
+``clk`` and ``pclk`` enter in the middle of the north edge, above the
+middle of the top band, where most of the core flops are. The tree is
+built at the clock tree stage, which is later work: the SRAM clock pins get
+their own branch, balanced among themselves and arriving 0.5 ns before the
+mean register arrival at the slow corner, as the constraints document
+derives. The tree's leaves need ``CTS_CLUSTER_SIZE`` of 8 at most, the
+kit's fanout limit, and its trunk ``CTS_BUF_DISTANCE`` of about 100 um.
+
+Scan
+====
+
+Every flop is swapped for ``sg13g2_sdfrbpq_1`` before the power grid is
+built (``flow/scan_replace.tcl``), with its ``SCE`` on ``scan_en``. After
+global placement ``flow/scan_stitch.tcl`` stitches eight chains by
+location:
+
+* chains 0 to 6 hold the ``clk`` flops, cut into equal lengths from one
+  serpentine order over 60 um bands of the core;
+* chain 7 holds the ``pclk`` flops, in the same order;
+* a synchroniser's stages stay together in shift order, so a first stage
+  feeds only its second stage and no chain ends on a first stage;
+* chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the RTL's tie
+  on ``scan_out[i]`` is removed.
+
+In run 03 the chains held 699 or 700 ``clk`` flops each and the ``pclk``
+chain 50 flops, so a pattern shifts in 700 cycles, 28 us at 25 MHz.
+
+Checks
+======
+
+The flow stops on a macro outside the core, off the manufacturing grid, in
+another orientation than R0 or MX, or overlapping another
+(``flow/macros.tcl``), and on a supply pin that is not on its net or a grid
+that does not reach every macro (``flow/supply_check.tcl``). Constraint
+checks are in the constraints document.
+
+``make check-floorplan`` holds a placed database to this document with
+``scripts/check_floorplan.tcl``: the utilisation, the die's aspect ratio,
+each strip's orientation by role, the rows, R1 flush south and the 80 um
+channels, the blockages over the halos and, once cells are legalised, no
+cell in a halo, every pin's edge, the eight chains traced pin to pin (count,
+balance, the ``pclk`` chain, no chain ending on a first stage, every scan
+flop chained), and no signal above Metal5 and nothing on TopMetal2.

@@ -1,0 +1,101 @@
+# ORFS configuration of the xeng slice, by stage of the flow
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# Design
+export DESIGN_NAME     = xeng
+export DESIGN_NICKNAME = xeng
+export PLATFORM        = ihp-sg13g2
+export FLOW_VARIANT   ?= base
+
+LANES ?= 2
+
+# The RTL files are design.json's list, the only quoted rtl/ paths in it.
+ifndef VERILOG_FILES
+VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell grep -o '"rtl/[^"]*"' $(PROJECT_DIR)/design.json | tr -d '"'))
+endif
+export VERILOG_FILES
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/xeng_flow.sdc
+
+# Memories and corners
+export SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis and repair see the slow corner, hold repair the fast one too.
+export CORNERS   = slow fast
+export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# One flop master only, so that every flop has a scan twin with the same pins.
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 \
+                        sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS ?= 0
+
+# synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS     = 1
+
+# floorplan
+# Die and core in um, sized in the floorplan document: a 1.6:1 die and a
+# core inset by 30 sites and 3 rows
+ifeq ($(LANES),4)
+export DIE_AREA  = 0 0 1905.12 1190.7
+export CORE_AREA = 14.4 11.34 1890.72 1179.36
+else
+export DIE_AREA  = 0 0 1826.4 1141.56
+export CORE_AREA = 14.4 11.34 1812.0 1130.22
+endif
+
+# Standard-cell area over the core less the macros, in percent
+export UTILISATION_TARGET = 52
+
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/supply_check.tcl
+
+# Macro geometry used by the macro, pin and check scripts
+export MACRO_CHANNEL_UM    = 80.0
+export MACRO_GAP_UM        = 5.0
+export MACRO_HALO_PIN_UM   = 20.0
+export MACRO_HALO_OTHER_UM = 10.0
+
+# placement
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+# The south edge abuts the next slice and carries no pin.
+export PLACE_PINS_ARGS    = -exclude bottom:*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SCAN_CHAINS        = 8
+
+# later stages
+# The clock tree, routing and finishing continue from 3_place.odb. The tree
+# needs IHP's fanout limit of 8 at its leaves, and the post-tree hook must
+# set ::clock_tree_built and source the mode SDC again before repair.
+export CTS_CLUSTER_SIZE   = 8
+export CTS_BUF_DISTANCE   = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN  = 0.05
+export TNS_END_PERCENT    = 100

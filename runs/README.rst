@@ -1,0 +1,56 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is mode ``func`` at the slow
+corner with the flow's parasitics unless the record says otherwise. Each run
+has its record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``LANES``
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 01 first synthesis
+     - 4 and 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 578,032 and 481,007 um^2 of cells
+   * - 02 placement trial
+     - 4
+     - resize, stopped
+     - -1.03 (before repair)
+     - -5.24
+     - -0.54 (ideal clocks)
+     - 31% of tiles (placement estimate)
+     - not routed
+     - 53.4% of core less macros
+   * - 03 placement
+     - 4
+     - detailed placement
+     - +0.012
+     - 0
+     - -0.211 (fast, ideal clocks, not repaired)
+     - 33% of tiles (estimate); trial global route 102
+     - not routed
+     - 53.6% (56.4% with buffers)
+   * - 04 readout region
+     - 4
+     - global placement, failed
+     -
+     -
+     -
+     -
+     -
+     -
