@@ -22,25 +22,30 @@ as the RTL keeps the names below.
 Die and core
 ============
 
+The block is delivered at ``LANES`` = 2 (specification, "Sizing"), and the
+die is sized for it. The four-lane size keeps its own die in
+``flow/config.mk``.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - ``LANES`` = 2 (delivered)
+     - ``LANES`` = 4
    * - die
-     - 1905.12 x 1190.70 um (aspect ratio 1.600)
-   * - core
-     - 1876.32 x 1168.02 um, inset 14.4 um (30 sites) east and west and
-       11.34 um (3 rows) north and south
-   * - core area
-     - 2,191,599 um^2
-   * - macro area (ten SRAMs, 702.83 x 136.97 um each)
-     - 962,666 um^2
-   * - core less macros
+     - 1826.40 x 1141.56 um (aspect ratio 1.600)
+     - 1905.12 x 1190.70 um
+   * - core inset
+     - 14.4 um (30 sites) east and west, 11.34 um (3 rows) north and south
+     - the same
+   * - core less macros (962,666 um^2 of SRAMs)
+     - 1,048,632 um^2
      - 1,228,933 um^2
-   * - scan-inserted netlist at the floorplan (``LANES`` = 4)
+   * - scan-inserted netlist at the floorplan
+     - 545,819 um^2, 34,507 cells
      - 640,661 um^2, 41,008 cells
    * - utilisation
+     - 52.0%
      - 52.1%
 
 Utilisation is always the standard-cell area over the core less the
@@ -49,19 +54,18 @@ that area: the cell area is that of the floorplan stage, after ABC's buffers
 are removed, every flop is swapped for its scan twin and the tie cells are
 split, so it is the netlist that placement starts from. With a core of
 ``1.6 H - 28.8`` by ``H - 22.68`` um for a die of ``1.6 H`` by ``H``,
-``640,661 / 0.52 + 962,666`` um^2 of core gives ``H`` = 1190.5 um. We round
-the core to whole rows (309 rows of 3.78 um) and whole sites (3909 of
-0.48 um) and take the die width as 1.6 times the height.
+``545,819 / 0.52 + 962,666`` um^2 of core gives ``H`` = 1141.8 um. We take
+the die height on the row grid (0.42 um steps) and the width as 1.6 times
+the height on the site grid (0.48 um), which gives 1826.40 x 1141.56 um and
+52.05% on the netlist that the sizing used.
 
-The stack sets a floor that this size clears with room to spare: the rows
-of strips, channels and gaps are 854.85 um high and 1410.66 um wide, so the
-top band is 293 um high and each corridor 233 um wide. A smaller netlist
-shrinks only the top band and the corridors.
+The stack sets a floor that this size clears: the rows of strips, channels
+and gaps are 854.85 um high and 1410.66 um wide, so the top band is about
+264 um high and each corridor about 193 um wide. A smaller netlist shrinks
+only the top band and the corridors.
 
-The size is a trial until the RTL is frozen. It was taken from the first
-synthesis of the full RTL (run record 01), and the RTL has grown since:
-run 03's netlist covers 53.6%. The size is set again from the frozen RTL's
-netlist by the same rule.
+The size is a trial until the RTL is frozen, and is set again from the
+frozen RTL's netlist by the same rule.
 
 Strip stack
 ===========
@@ -107,7 +111,7 @@ Strip stack
      - up, top band
 
 The master's pins lie along its south edge, so R0 faces them down and MX up.
-The west strip of each row starts at x = 232.80 um from the core's west edge
+The west strip of each row starts at x = 193.52 um from the core's west edge (232.80 um on the four-lane die)
 and the east strip 5 um after the west one ends, which centres the stack to
 the nearest site.
 

@@ -54,3 +54,12 @@ has its record beside this file.
      -
      -
      -
+   * - 05 placement
+     - 2
+     - detailed placement
+     - +0.035
+     - 0
+     - -0.154 (fast, ideal clocks, not repaired)
+     - not routed
+     - not routed
+     - 52.0% (55.1% with buffers), 38,392 placed cells
