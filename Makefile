@@ -22,7 +22,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 RTL := $(shell grep -o '"rtl/[^"]*"' design.json | tr -d '"')
 
-.PHONY: all ci model-check fourstate synth floorplan global-place place ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
+.PHONY: all ci model-check fourstate scan-shift synth floorplan global-place place ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
 all: place
 
 # Stage inputs by content
@@ -116,6 +116,10 @@ model-check:
 
 fourstate:
 	scripts/fourstate.sh build/fourstate
+
+# Flush a pattern through every chain of the placed netlist
+scan-shift:
+	scripts/scan_shift.sh $(RESULTS)/3_place.odb $(LOGS)/3_1_place_gp_skip_io.log $(WORK)/scan-shift
 
 # CI: the bench and its mutants on six threads beside the flow on eight
 FUNCTION_CHECKS := lock,design,bench,mutants

@@ -375,7 +375,9 @@ access to the core by a four-phase handshake.
   and waits for ``ack`` low before the next request.
 * The core-reset flag is set at once by ``rst_n`` through a reset
   synchroniser in the ``pclk`` domain, and then passes through ``xeng_sync``
-  before any APB logic reads it. A request pending while the synchronised
+  before any APB logic reads it. That ``xeng_sync`` has no reset, so a
+  ``presetn`` that ends together with ``rst_n`` cannot clear the flag while
+  the core is still in reset. A request pending while the synchronised
   flag is high ends with ``apb_pslverr``. The ``ack`` synchroniser resets
   to one, so after ``presetn`` no request starts until the core has
   lowered ``ack``.

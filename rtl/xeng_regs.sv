@@ -60,12 +60,14 @@ module xeng_regs (
     .rst_n_out (core_reset_pclk_n)
   );
 
+  // No reset here, so a presetn that ends with rst_n cannot clear the flag
+  // while the core is still coming out of reset.
   xeng_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_flag_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (~core_reset_pclk_n),
     .q     (core_down)
   );

@@ -96,3 +96,21 @@ the top band's units into the corridors, as the floorplan allows.
 Not run: global routing, the clock tree and anything after them. Run 03's
 trial route at four lanes found the readout's cross-channel nets, which
 this placement has too.
+
+Scan shift
+==========
+
+``make scan-shift`` (``scripts/scan_shift.sh``) wrote the placed netlist and
+flushed 1,400 pseudo-random bits through every chain in Icarus, in test
+mode at 25 MHz, in about two minutes::
+
+   chain 0: length 589, 0 of 700 bits wrong
+   ...
+   chain 7: length 50, 0 of 700 bits wrong
+   SCAN PASS
+
+With ``BREAK=1`` the script cuts the first scan input in a copy of the
+netlist, and the check fails as it must::
+
+   chain 0: length 589, 362 of 700 bits wrong
+   SCAN FAIL

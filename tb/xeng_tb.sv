@@ -2593,6 +2593,7 @@ module xeng_tb;
     bit aborted;
     bit stop_background;
     real skew;
+    real release_skew;
 
     watchdog_ns = 200_000.0;
     calibrate();
@@ -2639,6 +2640,27 @@ module xeng_tb;
     stream_noise = 1'b0;
     wait_init();
     check_reset_values(1'b1);
+
+    // both resets ending together, then an access at once
+    // presetn must not make the APB side forget a core reset whose PSLVERR window is still open.
+    for (int k = 0; k < 12; k++) begin
+      @(posedge pclk);
+      #(real'(random_below(2000)) / 100.0);
+      release_skew = 2.5 * real'(k) - 10.0;
+      fork
+        core_reset_pulse(CORE_RESET_NS);
+        begin
+          #(CORE_RESET_NS - APB_RESET_NS + release_skew);
+          apb_reset_pulse(APB_RESET_NS);
+        end
+      join
+      apb_access(k % 2 == 0, k % 4 < 2 ? ADDR_INT_LEN : ADDR_CH_EN, 32'h0000_0009, 1'b1, rdata, error, aborted);
+      repeat (6) @(posedge pclk);
+      apb_read(ADDR_INT_LEN, rdata);
+      apb_read(ADDR_CH_EN, rdata);
+    end
+    wait_init();
+
     configure(4, 4'hF);
     set_enable(1'b1);
     for (int s = 0; s < 8; s++) begin
