@@ -63,3 +63,12 @@ has its record beside this file.
      - not routed
      - not routed
      - 52.0% (55.1% with buffers), 38,392 placed cells
+   * - 06 tree and route trial
+     - 2
+     - global route, stopped
+     - -0.279 (ports not re-timed)
+     - -172.1
+     - repaired (1,206 buffers)
+     - not converged
+     - not routed
+     - about 65% after the tree
