@@ -114,3 +114,14 @@ netlist, and the check fails as it must::
 
    chain 0: length 589, 362 of 700 bits wrong
    SCAN FAIL
+
+Note on the database
+====================
+
+A second ``make place`` on the same folder redid the resize and detailed
+placement steps from the same inputs while this run's reports were being
+taken. The rebuilt database reads the same setup figures (+0.035 ns, TNS 0)
+and 55.3% with the flow's buffers after detailed placement; the 55.1% above
+is ``check_floorplan`` on the global placement database. The floorplan check
+and the early sign-off were run again on it and pass (early: lock, sdc 21,
+constrained, exceptions 3; 25,704 timed endpoints).

@@ -2,9 +2,9 @@ include = "signoff/xeng.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/xeng/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/xeng/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/xeng/base/6_final.gds"
+synth = "build/flow-lanes2/results/ihp-sg13g2/xeng/base/1_2_yosys.v"
+odb = "build/flow-lanes2/results/ihp-sg13g2/xeng/base/6_final.odb"
+gds = "build/flow-lanes2/results/ihp-sg13g2/xeng/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
