@@ -18,11 +18,13 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+TYP_LIBS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 RTL := $(shell grep -o '"rtl/[^"]*"' design.json | tr -d '"')
 
-.PHONY: all ci model-check fourstate scan-shift synth floorplan global-place place ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
+.PHONY: all ci model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff clock-report ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
 all: place
 
 # Stage inputs by content
@@ -49,6 +51,18 @@ $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
 $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,placement,$(STAMPS)/global_place flow/place_repair.tcl)
 
+$(STAMPS)/tree: $(RESULTS)/3_place.odb FORCE
+	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/sram_clock.tcl flow/cts_post.tcl constraints/xeng_flow.sdc)
+
+$(STAMPS)/global_route: $(RESULTS)/4_cts.odb FORCE
+	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl)
+
+$(STAMPS)/detail_route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call write_stamp,routing,$(STAMPS)/global_route)
+
+$(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
+	$(call write_stamp,finishing,$(STAMPS)/detail_route)
+
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -73,10 +87,27 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(RESULTS)/4_cts.odb: $(STAMPS)/tree
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/detail_route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+gds: $(RESULTS)/6_final.gds
 
 clean-flow:
 	rm -rf $(WORK)
@@ -120,6 +151,21 @@ fourstate:
 # Flush a pattern through every chain of the placed netlist
 scan-shift:
 	scripts/scan_shift.sh $(RESULTS)/3_place.odb $(LOGS)/3_1_place_gp_skip_io.log $(WORK)/scan-shift
+
+# The whole sign-off: the level rebuilt to GDS, the command's whole run and
+# the project's own checks (scripts/make_signoff.sh)
+signoff: gds
+	scripts/make_signoff.sh $(WORK) $(THREADS)
+
+# SRAM offset, skew and insertion at the three corners of a database
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+clock-report:
+	@for c in slow typ fast; do \
+	  case $$c in slow) l="$(SLOW_LIBS)";; typ) l="$(TYP_LIBS)";; fast) l="$(FAST_LIBS)";; esac; \
+	  CLOCK_ODB=$(CLOCK_DB) CLOCK_SDC=constraints/xeng_func.sdc CLOCK_CORNER=$$c CLOCK_LIBS="$$l" \
+	    CLOCK_CHECK=$$([ $$c = slow ] && echo 1 || echo 0) OFFSET_MIN=0.4 OFFSET_MAX=0.7 SRAM_SPREAD_MAX=0.1 \
+	    $(OPENROAD) scripts/clock_report.tcl | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(REPORTS)/clock_$$c.txt; \
+	done
 
 # CI: the bench and its mutants on six threads beside the flow on eight
 FUNCTION_CHECKS := lock,design,bench,mutants

@@ -89,13 +89,35 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS        = 8
 
-# later stages
-# The clock tree, routing and finishing continue from 3_place.odb. The tree
-# needs IHP's fanout limit of 8 at its leaves, and the post-tree hook must
-# set ::clock_tree_built and source the mode SDC again before repair.
+# tree
+# The clock tree continues from 3_place.odb. The SRAM clock pins are taken
+# off the clock net before the tree (cts_pre.tcl) and get their own branch
+# after it (sram_clock.tcl); the post-tree hook then sets ::clock_tree_built,
+# sources the flow SDC again so that port budgets count from the tree, and
+# repairs setup and hold at both corners. Leaves obey IHP's fanout limit of
+# 8; buffers 200 um apart on the trunks took the registers' mean insertion
+# from 2.62 to 2.08 ns at the slow corner against 100 um (tree trials in the
+# clock tree record).
+export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
+export XENG_SDC           = $(PROJECT_DIR)/constraints/xeng_flow.sdc
+export SRAM_OFFSET_NS     = 0.5
+export SRAM_SPREAD_NS     = 0.05
 export CTS_CLUSTER_SIZE   = 8
-export CTS_BUF_DISTANCE   = 100
+export CTS_BUF_DISTANCE   = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.05
 export TNS_END_PERCENT    = 100
+
+# routing
+# Signal routing on Metal2 to Metal5 only; TopMetal1 carries the supply
+# straps. Layer adjustments are set just before global routing
+# (grt_pre.tcl), so the placer's own estimates are unchanged.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+# Filler cells only: the kit's decap cells are left out.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,27 @@
+# After the tree: the SRAM branch, then the mode SDC again so that the port
+# budgets count from the tree's mean arrival, then setup and hold repair at
+# both corners (constraints document, "Port budgets" and "SRAM clock branch").
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+set ::clock_tree_built 1
+source $::env(XENG_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+if {![info exists ::env(XENG_CTS_REPAIR)] || $::env(XENG_CTS_REPAIR)} {
+  repair_timing_helper
+  set result [catch { detailed_placement } msg]
+  if { $result != 0 } {
+    error "Detailed placement failed after the tree's repair: $msg"
+  }
+  check_placement -verbose
+  estimate_parasitics -placement
+} else {
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# make signoff: the sign-off command's whole run on the built level, then the
+# project's own checks of what the command does not measure. Every check
+# runs; the script fails at the end if any one failed.
+#   scripts/make_signoff.sh WORK THREADS
+set -uo pipefail
+cd "$(dirname "$0")/.."
+work=${1:?flow folder}
+threads=${2:-8}
+results=$work/results/ihp-sg13g2/xeng/base
+logs=$work/logs/ihp-sg13g2/xeng/base
+out=$work/signoff-own
+mkdir -p "$out"
+failed=()
+
+run() {
+  local name=$1; shift
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    tail -3 "$out/$name.log"
+  else
+    tail -8 "$out/$name.log"
+    failed+=("$name")
+  fi
+}
+
+slow="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+typ="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# The command's whole run, every mode at every corner
+echo "== signoff run"
+signoff run signoff/xeng.toml -j "$threads" > "$out/signoff.log" 2>&1
+tail -1 "$out/signoff.log"
+grep -q "^SIGNOFF PASS" "$out/signoff.log" || failed+=("signoff")
+
+# Scan shift on the final netlist
+run scan_shift scripts/scan_shift.sh "$results/6_final.odb" "$logs/3_1_place_gp_skip_io.log" "$out/scan-shift"
+grep -q "SCAN PASS" "$out/scan_shift.log" || failed+=("scan_shift(no pass line)")
+
+# Four-state reset run
+run fourstate scripts/fourstate.sh "$out/fourstate"
+
+# Utilisation of the final database
+run area env AREA_ODB="$results/6_final.odb" openroad -exit -no_init -threads "$threads" scripts/area_report.tcl
+
+# Clock offset, skew and insertion at every corner, on the sign-off
+# parasitics where the run wrote them
+spefdir=build/signoff/xeng/parasitics
+for corner in slow typ fast; do
+  libs=${!corner}
+  spef=$spefdir/$corner.spef
+  [ -f "$spef" ] || spef=""
+  check=0
+  [ "$corner" = slow ] && check=1
+  run "clock_$corner" env CLOCK_ODB="$results/6_final.odb" CLOCK_SDC=constraints/xeng_func.sdc \
+    CLOCK_CORNER=$corner CLOCK_LIBS="$libs" CLOCK_SPEF="$spef" CLOCK_CHECK=$check \
+    OFFSET_MIN=0.4 OFFSET_MAX=0.7 SRAM_SPREAD_MAX=0.1 \
+    openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+  grep -q "clock_report: pass" "$out/clock_$corner.log" || failed+=("clock_$corner(no pass line)")
+done
+
+# No TopMetal2 in the GDS; the check must also fail on a GDS that has it
+run topmetal2 klayout -b -r scripts/topmetal2_check.py -rd gds="$results/6_final.gds"
+if klayout -b -r scripts/topmetal2_check.py -rd make_bad="$out/topmetal2_bad.gds" > "$out/topmetal2_bad.log" 2>&1; then
+  echo "topmetal2 check passed a GDS with TopMetal2"
+  failed+=("topmetal2_selftest")
+fi
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "make signoff: FAIL ${failed[*]}"
+  exit 1
+fi
+echo "make signoff: pass"
