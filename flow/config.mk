@@ -74,6 +74,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/supply_check.tcl
 # Macro geometry used by the macro, pin and check scripts
 export MACRO_CHANNEL_UM    = 80.0
 export MACRO_GAP_UM        = 5.0
+export MACRO_SPINE_UM      = 40.0
 export MACRO_HALO_PIN_UM   = 20.0
 export MACRO_HALO_OTHER_UM = 10.0
 
@@ -102,7 +103,7 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
 export XENG_SDC           = $(PROJECT_DIR)/constraints/xeng_flow.sdc
 export SRAM_OFFSET_NS     = 0.5
-export SRAM_SPREAD_NS     = 0.05
+export SRAM_SPREAD_NS     = 0.08
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 200
 export SKIP_CTS_REPAIR_TIMING = 1

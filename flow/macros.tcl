@@ -56,7 +56,8 @@ set width [microns [$master getWidth]]
 set height [microns [$master getHeight]]
 set channel $::env(MACRO_CHANNEL_UM)
 set gap $::env(MACRO_GAP_UM)
-set stack_width [expr {2 * $width + $gap}]
+set spine $::env(MACRO_SPINE_UM)
+set stack_width [expr {2 * $width + $spine}]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_width [expr {[microns [$core xMax]] - $core_x0}]
@@ -64,7 +65,10 @@ set core_width [expr {[microns [$core xMax]] - $core_x0}]
 # Snap the stack to the site grid so that the corridors are whole sites wide.
 set site_width 0.48
 set west_x [expr {$core_x0 + $site_width * round(($core_width - $stack_width) / 2.0 / $site_width)}]
-set east_x [expr {$west_x + $width + $gap}]
+# The west and east strips stand a spine apart: a routing-only gap through
+# the whole stack, which carries the nets between the channels and the top
+# band straight across, since no wire crosses a strip from south to north.
+set east_x [expr {$west_x + $width + $spine}]
 
 # Row bottoms: R1 flush south, channels between facing rows, gaps between back-to-back rows
 set row_y [dict create 1 $core_y0]

@@ -8,8 +8,8 @@
 # cells ahead of the trunk, fed from the clock port's net, sets the offset.
 #
 # Tuning reads the late arrival at the slow corner in the flow's session:
-# leaves that arrive early get a buffer ahead of them until the groups lie
-# within SRAM_SPREAD_NS, then the chain grows until the SRAMs' mean arrival
+# a leaf that arrives more than SRAM_SPREAD_NS before the latest gets a
+# buffer ahead of it (one buffer is about 0.11 ns), then the chain grows until the SRAMs' mean arrival
 # lies SRAM_OFFSET_NS (default 0.5) or less before the registers' mean.
 # scripts/clock_report.tcl measures the result one corner at a time.
 
@@ -187,11 +187,14 @@ proc ::sram_clock::balance {spread} {
   }
 }
 
-# Delay cells ahead of the trunk until the offset is at most the target
+# Delay cells ahead of the trunk until the offset is at most the target.
+# The register tree does not change here, so its mean is read at the start
+# and again at the end.
 proc ::sram_clock::tune {target} {
+  update
+  set reg [register_mean]
   for {set round 0} {$round < 40} {incr round} {
     update
-    set reg [register_mean]
     set times {}
     foreach leaf $::sram_clock::leaves {
       foreach iterm [lindex $leaf 1] {
@@ -205,6 +208,9 @@ proc ::sram_clock::tune {target} {
     set need [expr {$offset - $target}]
     puts [format "sram_clock: round %d registers %.3f SRAMs %.3f offset %.3f ns" $round $reg $sram $offset]
     if {$need <= 0.06} {
+      set reg [register_mean]
+      set offset [expr {$reg - $sram}]
+      puts [format "sram_clock: registers %.3f SRAMs %.3f offset %.3f ns" $reg $sram $offset]
       return $offset
     }
     if {$need > 1.0} {

@@ -20,7 +20,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach name {MACRO_CHANNEL_UM MACRO_GAP_UM MACRO_HALO_PIN_UM MACRO_HALO_OTHER_UM SCAN_CHAINS
+foreach name {MACRO_CHANNEL_UM MACRO_GAP_UM MACRO_SPINE_UM MACRO_HALO_PIN_UM MACRO_HALO_OTHER_UM SCAN_CHAINS
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_NAME UTILISATION_TARGET} {
   if {![dict exists $settings $name]} {
     fail "flow/config.mk sets no $name"
@@ -138,6 +138,38 @@ if {[dict size $row_bottom] == 5} {
       fail [format "channel %s is %.2f um high, below 80 um" $name $height]
     } else {
       pass [format "channel %s %.2f um high" $name $height]
+    }
+  }
+}
+
+# Spine: the strips stand MACRO_SPINE_UM apart, with no row piece between them
+if {[llength $macros] == 10} {
+  set lefts [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
+  set rights [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMax}]]
+  set tops [lmap inst $macros {[$inst getBBox] yMax}]
+  set stack_y1 [tcl::mathfunc::max {*}$tops]
+  if {[llength $lefts] != 2 || [llength $rights] != 2} {
+    fail "the strips do not form two columns"
+  } else {
+    set spine_x0 [lindex $rights 0]
+    set spine_x1 [lindex $lefts 1]
+    set spine_um [um [expr {$spine_x1 - $spine_x0}]]
+    if {abs($spine_um - [dict get $settings MACRO_SPINE_UM]) > 0.5} {
+      fail [format "spine between the strips is %.2f um, the flow sets %s" $spine_um [dict get $settings MACRO_SPINE_UM]]
+    } else {
+      set in_spine 0
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        # Channel rows cross the spine; a row piece inside it is a fault
+        if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1 && [$box yMin] < $stack_y1} {
+          incr in_spine
+        }
+      }
+      if {$in_spine} {
+        fail "$in_spine row pieces lie in the spine between the strips"
+      } else {
+        pass [format "spine %.2f um wide, no row in it" $spine_um]
+      }
     }
   }
 }
