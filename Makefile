@@ -134,11 +134,12 @@ early:
 
 # CI runs synthesis through global placement and the checks on it.
 ci-flow: global-place
-	$(MAKE) --no-print-directory check-floorplan area-report early
+	$(MAKE) --no-print-directory check-floorplan area-report early scan-shift
 
 # Layout picture for the documents
+LAYOUT_DB ?= $(RESULTS)/3_place.odb
 layout-image:
-	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) scripts/layout_dump.tcl
+	LAYOUT_ODB=$(LAYOUT_DB) LAYOUT_BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) scripts/layout_dump.tcl
 	klayout -zz -rd boxes=$(REPORTS)/layout_boxes.txt -rd png=doc/layout.png -r scripts/layout_image.py
 
 # Project checks
@@ -148,9 +149,10 @@ model-check:
 fourstate:
 	scripts/fourstate.sh build/fourstate
 
-# Flush a pattern through every chain of the placed netlist
+# Flush a pattern through every chain of a database (default: global placement)
+SCAN_DB ?= $(PLACED)
 scan-shift:
-	scripts/scan_shift.sh $(RESULTS)/3_place.odb $(LOGS)/3_1_place_gp_skip_io.log $(WORK)/scan-shift
+	scripts/scan_shift.sh $(SCAN_DB) $(LOGS)/3_1_place_gp_skip_io.log $(WORK)/scan-shift
 
 # The whole sign-off: the level rebuilt to GDS, the command's whole run and
 # the project's own checks (scripts/make_signoff.sh)

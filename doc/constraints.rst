@@ -238,7 +238,36 @@ read path further but moves the SRAMs away from the registers they exchange
 data with in the same cycle, which sign-off holds within 500 ps of the mean
 where a design has macros.
 
-The tree that realises this branch is built with the clock tree stage.
+The clock tree stage realises the branch in three steps.
+
+* Before the tree (``flow/cts_pre.tcl``) the twenty SRAM clock pins are
+  taken off ``clk``, so that the tree builder balances the registers and
+  clock gates alone.
+* After the tree (``flow/sram_clock.tcl``) the pins are grouped by strip
+  side and by the channel or band that they face: six groups of two or
+  four pins, one ``sg13g2_buf_8`` leaf each, all driven by one
+  ``sg13g2_buf_16`` trunk above the stack's middle, whose wires run down
+  the spine between the strips. The trunk is fed from the clock port's
+  net through a chain of delay cells.
+* The script then reads the late arrival at the slow corner in the flow's
+  session. A leaf more than ``SRAM_SPREAD_NS`` (0.08 ns) earlier than the
+  latest gets a buffer ahead of it, and the chain grows, a
+  ``sg13g2_dlygate4sd3_1``, a ``sg13g2_dlygate4sd1_1`` or a
+  ``sg13g2_buf_2`` at a time by the delay still missing, until the SRAMs'
+  mean lies within 0.06 ns above ``SRAM_OFFSET_NS`` (0.5 ns) before the
+  registers' mean.
+
+The flow SDC is then sourced again with ``::clock_tree_built`` set, so the
+port budgets count from the tree's mean arrival, and timing repair runs at
+both corners (``flow/cts_post.tcl``).
+
+``scripts/clock_report.tcl`` (``make clock-report``, and ``make signoff``
+on the final database) measures the result one corner at a time: the
+registers' mean insertion delay, their spread (skew), and each SRAM pin's
+offset before the mean, all midway between the early and the late
+arrival. It fails at the slow corner unless the mean offset lies between
+0.4 and 0.7 ns and the SRAM pins lie within 0.1 ns of each other. The run
+records give the figures of each build.
 
 Checks in the flow
 ==================

@@ -60,8 +60,8 @@ the height on the site grid (0.48 um), which gives 1826.40 x 1141.56 um and
 52.05% on the netlist that the sizing used.
 
 The stack sets a floor that this size clears: the rows of strips, channels
-and gaps are 854.85 um high and 1410.66 um wide, so the top band is about
-264 um high and each corridor about 193 um wide. A smaller netlist shrinks
+and gaps are 854.85 um high and 1445.66 um wide (two strips and the spine),
+so the top band is about 264 um high and each corridor about 176 um wide. A smaller netlist shrinks
 only the top band and the corridors.
 
 The size is a trial until the RTL is frozen, and is set again from the
@@ -111,25 +111,28 @@ Strip stack
      - up, top band
 
 The master's pins lie along its south edge, so R0 faces them down and MX up.
-The west strip of each row starts at x = 193.52 um from the core's west edge (232.80 um on the four-lane die)
-and the east strip 5 um after the west one ends, which centres the stack to
-the nearest site.
+The west strip of each row starts at x = 176.16 um from the core's west
+edge and the east strip 40 um after the west one ends (the spine), which
+centres the stack to the nearest site.
 
 Each channel is 80 um high: 20 um of halo on each pin edge and 40 um (ten
 rows) for the lane's registers and adders between them. A lane's two SRAMs
 face each other across its half of a channel, so the read data, the sum and
 the write data of one lane stay within 80 um vertically. Back-to-back rows
-(R2 and R3, R4 and R5) and the two strips of a row stand 5 um apart, because
+(R2 and R3, R4 and R5) stand 5 um apart, because
 the macro's Metal3 reaches its side edges and its Metal4 supply pins its
 north edge, where two abutting macros would short or violate spacing.
 
 The strips block Metal1 to Metal4, and Metal5 is horizontal, so no signal
-crosses a strip from south to north. A net between the two channels, or
-between a channel and the top band, goes round the stack through a
-corridor. Logic that joins several channels therefore belongs at the
-stack's ends, which is why the power lanes and the readout belong in the
-corridors (run records 03 and 04 show what happens to the readout when
-placement is left free).
+crosses a strip from south to north. The two strips of each row therefore
+stand 40 um apart (``MACRO_SPINE_UM``), and this spine through the whole
+stack is left without rows: its Metal2 and Metal4 tracks carry the nets
+between channel C1, channel C2 and the top band straight across. Placement
+is free and puts some logic that serves both lanes, such as the SRAM port
+multiplexers' shared selects and parts of the readout, in the channels;
+before the spine such nets took the zero-capacity edges over the strips,
+and global routing did not converge (run 07). Other nets between the
+channels and the corridors run along the channels.
 
 Halos are hard placement blockages: 20 um on a strip's pin edge and 10 um
 on its other edges, clipped to the core. Rows are cut 10 um clear of every

@@ -349,7 +349,10 @@ Every access to ``CTRL``, ``INT_LEN``, ``CH_EN``, ``STATUS`` and
 ``FRAME_ERRORS`` crosses to the core clock through a four-phase request and
 acknowledge, so ``apb_pready`` is low for some ``pclk`` cycles (typically 4 to
 6). Accesses to reserved and unmapped offsets are answered on the APB side
-in the first ``ACCESS`` cycle.
+in the first ``ACCESS`` cycle. The slice takes a transfer from ``apb_psel``
+in either phase and does not read ``apb_penable``, which APB3 holds high in
+every ``ACCESS`` cycle; a transfer whose ``SETUP`` cycle fell inside the
+synchronised ``presetn`` is so still served.
 
 While the core domain is in reset, and for four ``pclk`` cycles after, a
 mapped access ends with ``apb_pslverr`` high, and a write has no effect.
