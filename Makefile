@@ -9,6 +9,11 @@ RESULTS := $(WORK)/results/ihp-sg13g2/xeng/base
 LOGS    := $(WORK)/logs/ihp-sg13g2/xeng/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/xeng/base
 STAMPS  := $(WORK)/stamps
+RESULTS_ECO := $(WORK)/results/ihp-sg13g2/xeng/eco
+LOGS_ECO    := $(WORK)/logs/ihp-sg13g2/xeng/eco
+# The flow's don't-use list (flow/config.mk) and the platform's, for the ECO
+FLOW_DONT_USE := $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' flow/config.mk | sed 's/export DONT_USE_CELLS *=//; s/\\//g')
+PLATFORM_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
@@ -24,7 +29,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 RTL := $(shell grep -o '"rtl/[^"]*"' design.json | tr -d '"')
 
-.PHONY: all ci model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff clock-report ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
+.PHONY: all ci model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff clock-report check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
 all: place
 
 # Stage inputs by content
@@ -39,8 +44,10 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
+# Synthesis reads the flow SDC; the mode SDCs are checked with it, and
+# again by check-sdc, without rebuilding anything.
 $(STAMPS)/synth: FORCE
-	$(call write_stamp,synthesis,$(RTL) constraints/xeng_flow.sdc constraints/xeng_func.sdc constraints/xeng_shift.sdc flow/check_sdc.tcl)
+	$(call write_stamp,synthesis,$(RTL) constraints/xeng_flow.sdc flow/check_sdc.tcl)
 
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 	$(call write_stamp,floorplan,$(RESULTS)/1_2_yosys.v flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl flow/supply_check.tcl)
@@ -62,6 +69,9 @@ $(STAMPS)/detail_route: $(RESULTS)/5_1_grt.odb FORCE
 
 $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,finishing,$(STAMPS)/detail_route)
+
+$(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
+	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl constraints/xeng_flow.sdc constraints/xeng_shift.sdc signoff/xeng.toml)
 
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -100,14 +110,43 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
+# ECO on the routed layout (flow/eco.tcl), with the parasitics that the
+# sign-off command extracts from it, into the flow variant eco, which is
+# then finished and streamed as the base one is.
+$(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
+	$(MAKE) --no-print-directory check-sdc
+	signoff run signoff/xeng.toml -D variant=base -j $(THREADS) --only parasitics --out $(WORK)/eco-parasitics
+	mkdir -p $(RESULTS_ECO) $(LOGS_ECO)
+	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO)/6_1_fill.sdc
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(RESULTS_ECO)/6_1_fill.odb \
+	  ECO_SPEF_SLOW=$(WORK)/eco-parasitics/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(WORK)/eco-parasitics/parasitics/fast_1p32V_m40C.spef \
+	  ECO_FUNC_SDC=constraints/xeng_flow.sdc ECO_SHIFT_SDC=constraints/xeng_shift.sdc \
+	  ECO_DRC_REPORT=$(LOGS_ECO)/eco_drc.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE) $(PLATFORM_DONT_USE)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(OPENROAD) flow/eco.tcl > $(LOGS_ECO)/5_4_eco.log 2>&1 || { tail -20 $(LOGS_ECO)/5_4_eco.log; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
 synth: $(RESULTS)/1_synth.odb
+
+# The three SDC files on the synthesised netlist, each in a session of its own
+check-sdc: $(RESULTS)/1_synth.odb
+	@for mode in flow func shift; do \
+	  echo "check: constraints/xeng_$$mode.sdc"; \
+	  CHECK_ODB=$(RESULTS)/1_synth.odb CHECK_SDC=constraints/xeng_$$mode.sdc LIB_FILES="$(SLOW_LIBS)" \
+	    $(OPENROAD) flow/check_sdc.tcl > $(LOGS)/1_4_check_$$mode.log 2>&1 \
+	    || { tail -5 $(LOGS)/1_4_check_$$mode.log; exit 1; }; \
+	done
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-gds: $(RESULTS)/6_final.gds
+gds: $(RESULTS_ECO)/6_final.gds
 
 clean-flow:
 	rm -rf $(WORK)

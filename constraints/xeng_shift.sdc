@@ -50,6 +50,12 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_out
 # the synchronised request or acknowledge is acted on.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# rst_n reaches the APB side's core-reset flag (u_regs/u_core_flag and the
+# flag synchroniser) as a clk-timed input whose shift budget is 8 ns, 20% of
+# the shift period, which a 7.5 ns bound can never hold. Its bound here is
+# the shift period less that budget (32 ns); in func the budget is 1.5 ns
+# and the 7.5 ns bound above applies.
+set_max_delay 32.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 # The synchronisers' first stages sample a foreign clock's signal, so a
 # hold check against that clock has no meaning there.
 set_false_path -hold -to [get_pins {u_regs/u_request_sync/stage1*/D u_regs/u_ack_sync/stage1*/D}]

@@ -72,3 +72,21 @@ has its record beside this file.
      - not converged
      - not routed
      - about 65% after the tree
+   * - 07 tree and spine
+     - 2
+     - global route
+     - -0.18 after the tree (placement parasitics)
+     - -0.27
+     - -0.02 (889 hold buffers)
+     - first floorplan: not converged; with the spine: 0
+     - not routed
+     - 60.4% after the tree, before hold repair
+   * - 08 route, first whole sign-off
+     - 2
+     - GDS, whole sign-off (variant base)
+     - -2.385 (func, slow, extracted)
+     - -44.91
+     - -0.225 (slow), -0.113 (fast)
+     - 0
+     - router 0
+     - 62.1%

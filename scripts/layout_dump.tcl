@@ -13,7 +13,7 @@ foreach blockage [$block getBlockages] {
   emit $out halo [$blockage getBBox]
 }
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
+  if {![$inst isPlaced] || [[$inst getMaster] isFiller]} continue
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : ([string match *sdfrbpq* [[$inst getMaster] getName]] ? "flop" : "cell")}]
   emit $out $kind [$inst getBBox]
 }

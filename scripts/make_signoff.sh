@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 work=${1:?flow folder}
 threads=${2:-8}
-results=$work/results/ihp-sg13g2/xeng/base
+results=$work/results/ihp-sg13g2/xeng/eco
 logs=$work/logs/ihp-sg13g2/xeng/base
 out=$work/signoff-own
 mkdir -p "$out"
@@ -30,7 +30,10 @@ fast="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $PD
 
 # The command's whole run, every mode at every corner
 echo "== signoff run"
-signoff run signoff/xeng.toml -j "$threads" > "$out/signoff.log" 2>&1
+# RECORD=1 renews runs/signoff.csv from this run (commit it afterwards)
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+signoff run signoff/xeng.toml -j "$threads" "${record[@]}" > "$out/signoff.log" 2>&1
 tail -1 "$out/signoff.log"
 grep -q "^SIGNOFF PASS" "$out/signoff.log" || failed+=("signoff")
 

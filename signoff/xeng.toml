@@ -1,10 +1,15 @@
 include = "signoff/xeng.limits.toml"
 design = "design.json"
 
+# The signed-off layout is the ECO's (flow variant eco); the routed layout
+# before it is variant base, whose parasitics the ECO reads
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow-lanes2/results/ihp-sg13g2/xeng/base/1_2_yosys.v"
-odb = "build/flow-lanes2/results/ihp-sg13g2/xeng/base/6_final.odb"
-gds = "build/flow-lanes2/results/ihp-sg13g2/xeng/base/6_final.gds"
+odb = "build/flow-lanes2/results/ihp-sg13g2/xeng/$variant/6_final.odb"
+gds = "build/flow-lanes2/results/ihp-sg13g2/xeng/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
