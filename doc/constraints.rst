@@ -156,6 +156,12 @@ Every exception stands in all three files with the same comment.
      - A first stage samples a foreign clock's signal, so its hold check
        against that clock has no meaning. The held fields and read data keep
        their hold checks.
+   * - ``set_max_delay 32.0 -ignore_clock_latency`` (``shift`` only)
+     - from ``rst_n`` to ``pclk`` registers
+     - In ``shift`` the port budget of ``rst_n`` is 8 ns (20% of the
+       40 ns shift period), so the 7.5 ns bound between the clocks could
+       never hold for it (run 08: -4.82 ns). Its bound is the shift period
+       less that budget. In ``func`` the 7.5 ns bound applies.
    * - ``set_false_path -hold``
      - from ``rst_n`` to ``pclk`` registers
      - ``rst_n`` sets the APB side's core-reset flag at once and is released

@@ -173,4 +173,4 @@ Run 08 continues from this global route.
      - -0.02 ns (889 hold buffers)
      - 0 (first floorplan: not converged)
      - not routed
-     - 60.9% of core less macros after the tree
+     - 60.4% of core less macros after the tree, before hold repair

@@ -2,7 +2,9 @@
 Runs
 ====
 
-One row per run that decided something. Timing is mode ``func`` at the slow
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+(run 09); ``signoff run signoff/xeng.toml --record`` writes it, and the
+sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
 
@@ -90,3 +92,12 @@ has its record beside this file.
      - 0
      - router 0
      - 62.1%
+   * - 09 ECO, whole sign-off
+     - 2
+     - GDS after ECO (variant eco), whole sign-off
+     - -1.019 (func, slow, extracted)
+     - -20.32
+     - -0.012 (slow), -0.051 (fast); shift met
+     - 0
+     - kit deck 0, router 0, LVS pass
+     - 62.4%, 41,016 placed cells
