@@ -64,8 +64,10 @@ and gaps are 854.85 um high and 1445.66 um wide (two strips and the spine),
 so the top band is about 264 um high and each corridor about 176 um wide. A smaller netlist shrinks
 only the top band and the corridors.
 
-The size is a trial until the RTL is frozen, and is set again from the
-frozen RTL's netlist by the same rule.
+The RTL is now frozen (README, "RTL freeze"). Its scan-inserted netlist
+has 545,833 um^2 of cells at the floorplan (34,509 cells), which gives the
+same die by the same rule (``H`` = 1141.82 um, 52.1% on the rows' grid),
+so the outline above is the frozen one (run 07).
 
 Strip stack
 ===========
