@@ -123,6 +123,18 @@ their rows (106.7%), since the tree, repair and ECO buffers are counted by
 the unit of their net, not by where they stand; the placed share is 48%
 and 72%.
 
+Where the readout stands
+========================
+
+A count of the final database by place (cell origins; a scratch script,
+not in the flow) puts 1,360 of the readout's cells in the west corridor,
+189 in channel C1, 136 in channel C2 and none in the east corridor, where
+the floorplan document budgets it and where its output ports are. The
+failing paths run from its registers in the west corridor through the
+word multiplexer in the channels. Holding the readout in the east
+corridor (a region that the placer accepts, which run 04 did not find) or
+registering each channel's word at its east end are the two fixes in view.
+
 What was not checked
 ====================
 
