@@ -101,3 +101,12 @@ has its record beside this file.
      - 0
      - kit deck 0, router 0, LVS pass
      - 62.4%, 41,016 placed cells
+   * - 10 second ECO, trial
+     - 2
+     - detailed route, not judged
+     - -0.67 (ECO's estimate before routing)
+     - -4.8
+     - 0.05 (estimate)
+     - 0
+     - not judged
+     - not judged
