@@ -14,6 +14,8 @@ LOGS_ECO    := $(WORK)/logs/ihp-sg13g2/xeng/eco
 # The flow's don't-use list (flow/config.mk) and the platform's, for the ECO
 FLOW_DONT_USE := $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' flow/config.mk | sed 's/export DONT_USE_CELLS *=//; s/\\//g')
 PLATFORM_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+# One setting of flow/config.mk, for the scripts that run outside ORFS
+config = $(strip $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
@@ -53,7 +55,7 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 	$(call write_stamp,floorplan,$(RESULTS)/1_2_yosys.v flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl flow/supply_check.tcl)
 
 $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_stamp,placement,$(STAMPS)/floorplan flow/scan_stitch.tcl)
+	$(call write_stamp,placement,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/anchors.tcl flow/anchors_release.tcl)
 
 $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,placement,$(STAMPS)/global_place flow/place_repair.tcl)
@@ -71,7 +73,7 @@ $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,finishing,$(STAMPS)/detail_route)
 
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
-	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl constraints/xeng_flow.sdc constraints/xeng_shift.sdc signoff/xeng.toml)
+	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/clock_split.tcl constraints/xeng_func.sdc constraints/xeng_shift.sdc signoff/xeng.toml)
 
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -122,10 +124,12 @@ $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(RESULTS_ECO)/6_1_fill.odb \
 	  ECO_SPEF_SLOW=$(WORK)/eco-parasitics/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(WORK)/eco-parasitics/parasitics/fast_1p32V_m40C.spef \
-	  ECO_FUNC_SDC=constraints/xeng_flow.sdc ECO_SHIFT_SDC=constraints/xeng_shift.sdc \
-	  ECO_DRC_REPORT=$(LOGS_ECO)/eco_drc.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  ECO_SPEF_TYP=$(WORK)/eco-parasitics/parasitics/typ_1p20V_25C.spef \
+	  ECO_FUNC_SDC=constraints/xeng_func.sdc ECO_SHIFT_SDC=constraints/xeng_shift.sdc \
+	  ECO_DRC_REPORT=$(LOGS_ECO)/eco_drc.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE) $(PLATFORM_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_GROUP_UM=$(call config,CLOCK_GROUP_UM) \
+	  CLOCK_FAR_UM=$(call config,CLOCK_FAR_UM) CLOCK_SLEW_NS=$(call config,CLOCK_SLEW_NS) CLOCK_SPLIT_CELL=$(call config,CLOCK_SPLIT_CELL) \
 	  $(OPENROAD) flow/eco.tcl > $(LOGS_ECO)/5_4_eco.log 2>&1 || { tail -20 $(LOGS_ECO)/5_4_eco.log; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds

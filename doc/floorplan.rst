@@ -144,44 +144,89 @@ Regions
 =======
 
 The regions are a budget, not fences: placement is free to use any row, and
-the budget shows early where a region is running full. The table gives the
-rows of each region and the cells assigned to it, from the
-floorplan's scan-inserted netlist (``make area-report``).
+the budget shows early where a region is running full. Three groups of
+registers are anchored, though (next section). The table gives the rows of
+each region, the cells that the budget assigns to it (the floorplan's
+scan-inserted netlist) and the cells placed in it after detailed placement
+with the anchors (``make area-report`` on run 11c's ``3_place.odb``,
+buffers included).
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Rows (um^2)
-     - Units
-     - Cells (um^2)
-     - Of rows
+     - Units in the budget
+     - Budget (um^2)
+     - Placed (um^2)
    * - Top band
-     - 550,081
+     - 438,668
      - ingress, row engine, transpose, column engine
-     - 409,392
-     - 74.4%
-   * - Channels C1 and C2
-     - 112,866
-     - lanes, SRAM output registers and port multiplexers, SRAM wrappers
-     - 77,354
-     - 68.5%
+     - 387,804 (88.4%)
+     - 312,663 (71.3%)
+   * - Channel C1
+     - 57,835
+     - lane 0 and its SRAMs' wrappers, half the readout's multiplexer
+     - 45,273 (78.3%)
+     - 31,222 (54.0%)
+   * - Channel C2
+     - 57,835
+     - lane 1 and its SRAMs' wrappers, half the readout's multiplexer
+     - 45,273 (78.3%)
+     - 30,003 (51.9%)
    * - West corridor
-     - 194,987
-     - power lanes of SRAMs 0 and 2, register file, resets
-     - 69,945
-     - 35.9%
+     - 145,435
+     - power unit of lane 0, register file, resets
+     - 41,303 (28.4%)
+     - 99,796 (68.6%)
    * - East corridor
-     - 194,750
-     - power lanes of SRAMs 1 and 3, readout
-     - 83,970
-     - 43.1%
+     - 144,779
+     - power unit of lane 1, readout
+     - 57,072 (39.4%)
+     - 101,786 (70.3%)
 
-The top band is above 70% of its rows before the tree and repair. In that
-case the column engine's output stages move into the upper east corridor,
-which has room for them. Global placement does this by itself
-today, since no region is fenced; the run records give the placed share of
-each region.
+The top band's budget is 88% of its rows, so the row engine's and the
+column engine's last stages spill into the corridors: placed, the top band
+holds 71% and the corridors about 70% each. Placement puts both power
+units in the east corridor, beside the east ends of their channels, and
+the row engine's overflow in the west corridor; the anchors keep it so.
+
+Anchors
+=======
+
+The first global placement runs without ports, and the scan chains are
+stitched from its result. Left free there, the readout settled in the
+west corridor, away from its output ports on the east edge, and its
+word multiplexer spread over both channels; after routing its worst setup
+path ran 1.1 mm east and back, at -1.02 ns after the ECO (run 09).
+``flow/anchors.tcl`` therefore fixes three groups of registers before the
+first global placement and releases them after the second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Box (um, x0 y0 x1 y1)
+   * - readout
+     - the output queue (``entry``, ``m_axis_*``, ``queue_valid``) and its
+       clock gate, 151 cells
+     - 1670 250 1800 450, between the channels' heights, beside the ports
+   * - power unit, lane 0
+     - the output registers ``pw_*``, 34 cells
+     - 1670 30 1800 230, beside channel C1's east end
+   * - power unit, lane 1
+     - the output registers ``pw_*``, 34 cells
+     - 1670 470 1800 690, beside channel C2's east end
+
+Anchors are spread evenly over their box's rows, each with at least its
+own width free beside it, so other cells share the rows. Holding the
+readout alone pushed both power units into the west corridor and the
+column engine's output stages after them into channel C2, whose nets to
+the top band overflowed over the strips in global routing (run 11a). With
+the power units held too, the readout's queue and most of its logic stand
+in the east corridor and the column engine stays in the top band (run
+11c).
 
 Pins
 ====

@@ -87,6 +87,16 @@ export MAX_ROUTING_LAYER  = Metal5
 # The south edge abuts the next slice and carries no pin.
 export PLACE_PINS_ARGS    = -exclude bottom:*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The readout's output queue and clock gate, and each power unit's output
+# registers, are held in the east corridor through both global placements
+# (flow/anchors.tcl; boxes in um, x0 y0 x1 y1): the readout between the
+# channels' heights, beside the output ports, and each power unit beside
+# the east end of its lane's channel.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/anchors.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/anchors_release.tcl
+export READOUT_ANCHOR_BOX = 1670 250 1800 450
+export POWER0_ANCHOR_BOX  = 1670 30 1800 230
+export POWER1_ANCHOR_BOX  = 1670 470 1800 690
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS        = 8
 
@@ -107,6 +117,9 @@ export SRAM_SPREAD_NS     = 0.08
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair never clones gates: cloning copied clock gates, whose copies then
+# drove gated trees across the corridors (run 09's clock-pin slew).
+export SKIP_GATE_CLONING  = 1
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.05
 export TNS_END_PERCENT    = 100
@@ -122,3 +135,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # finishing
 # Filler cells only: the kit's decap cells are left out.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# In the ECO, on a clock net whose loads see more than 0.2 ns of slew at
+# the slow corner (the specification's 150 ps at typical, with margin),
+# loads more than 450 um from the driver go, in groups within 80 um, under
+# a buffer of their own (flow/clock_split.tcl).
+export CLOCK_GROUP_UM     = 80
+export CLOCK_FAR_UM       = 450
+export CLOCK_SLEW_NS      = 0.2
+export CLOCK_SPLIT_CELL   = sg13g2_buf_8

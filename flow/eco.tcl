@@ -1,33 +1,38 @@
 # ECO on the routed database, with the parasitics that sign-off extracted
 # from it (one SPEF a corner). It mends what sign-off's timing and
 # electrical checks report on the routed layout:
-#   * slew, capacitance and fanout over the limits (repair_design, and clock
-#     nets of more than 8 loads split under buffers by location),
-#   * setup and hold in mode func at both corners (repair_timing, without
-#     gate cloning, which copied clock gates),
+#   * slew, capacitance and fanout over the limits at the three corners
+#     (repair_design, clock nets of more than 8 loads split under buffers
+#     by location, and far clock loads under buffers of their own,
+#     clock_split.tcl),
+#   * setup and hold in mode func (the sign-off mode SDC) at the slow and
+#     fast corners (repair_timing, without gate cloning, which copied clock
+#     gates),
 #   * hold in mode shift (the shift SDC read over func's, hold only),
 # then places the new cells, removes the wires of every net whose pins
 # changed or moved, and routes again incrementally, with antenna repair and
 # fill as in the flow.
 #
 #   ECO_IN, ECO_OUT           routed database in, database out
-#   ECO_SPEF_SLOW, _FAST      sign-off's SPEF of ECO_IN at each corner
+#   ECO_SPEF_SLOW, _TYP, _FAST sign-off's SPEF of ECO_IN at each corner
 #   ECO_FUNC_SDC, ECO_SHIFT_SDC
-#   SLOW_LIBS, FAST_LIBS, DONT_USE_CELLS, FILL_CELLS, ECO_DRC_REPORT
+#   SLOW_LIBS, TYP_LIBS, FAST_LIBS, DONT_USE_CELLS, FILL_CELLS, ECO_DRC_REPORT
+#   CLOCK_GROUP_UM, CLOCK_FAR_UM, CLOCK_SLEW_NS, CLOCK_SPLIT_CELL (clock_split.tcl)
 
-foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC} {
+foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_TYP ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC TYP_LIBS CLOCK_GROUP_UM CLOCK_FAR_UM CLOCK_SLEW_NS CLOCK_SPLIT_CELL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name not set"
   }
 }
-foreach f [list $::env(ECO_IN) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)] {
+foreach f [list $::env(ECO_IN) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_TYP) $::env(ECO_SPEF_FAST)] {
   if {![file readable $f]} {
     error "eco: cannot read $f"
   }
 }
 
-define_corners slow fast
+define_corners slow typ fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(TYP_LIBS) { read_liberty -corner typ $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_IN)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -35,10 +40,12 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner typ $::env(ECO_SPEF_TYP)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 # What each net joins, and where, before the edits
 proc net_signature {net} {
@@ -63,6 +70,10 @@ puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Far clock loads under buffers of their own, judged by the sign-off
+# parasitics' slews before anything changes
+xeng_split_far_clock_loads $::env(CLOCK_GROUP_UM) $::env(CLOCK_FAR_UM) $::env(CLOCK_SLEW_NS) $::env(CLOCK_SPLIT_CELL) eco_clk_far
 
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
@@ -95,25 +106,11 @@ foreach net [$block getNets] {
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   for {set i 0} {$i < [llength $sorted]} {incr i 8} {
     set group [lrange $sorted $i [expr {$i + 7}]]
-    set sx 0
-    set sy 0
-    foreach item $group {
-      set sx [expr {$sx + [lindex $item 1]}]
-      set sy [expr {$sy + [lindex $item 2]}]
-    }
+    set n [llength $group]
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $n}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $n}]
     incr split
-    set buf [odb::dbInst_create $block $master "eco_clk_split_$split"]
-    set out [odb::dbNet_create $block "eco_clk_split_net_$split"]
-    $out setSigType CLOCK
-    foreach item $group {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $out
-    }
-    [$buf findITerm A] connect $net
-    [$buf findITerm X] connect $out
-    $buf setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    $buf setPlacementStatus PLACED
+    xeng_clock_buffer $master $net [lmap item $group {lindex $item 0}] "eco_clk_split_$split" $cx $cy
   }
   puts "eco: split [$net getName], [llength $loads] loads"
 }

@@ -5,7 +5,7 @@
 # without it repair swaps scan flops for masters the scan flow excludes.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -setup_margin 0.0 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 0.0 -skip_gate_cloning -verbose
 detailed_placement
 optimize_mirroring
 utl::info FLW 961 "placement violations after repair: [check_placement -verbose]"
