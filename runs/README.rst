@@ -110,3 +110,13 @@ has its record beside this file.
      - 0
      - not judged
      - not judged
+   * - 11 readout anchors, trials
+     - 2
+     - global route (11c); 11a stopped in global route
+     - 11c: +0.005 after global-route repair (flow SDC); +0.085 at
+       placement (func, ideal clocks)
+     - 0 (11c)
+     - +0.006 (11c, 747 hold buffers at the tree)
+     - 11a: not converged; 11c: 0
+     - not routed
+     - not routed
