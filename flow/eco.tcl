@@ -71,13 +71,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Far clock loads under buffers of their own, judged by the sign-off
-# parasitics' slews before anything changes
-xeng_split_far_clock_loads $::env(CLOCK_GROUP_UM) $::env(CLOCK_FAR_UM) $::env(CLOCK_SLEW_NS) $::env(CLOCK_SPLIT_CELL) eco_clk_far
-
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -start_incremental
+
+# Far clock loads under buffers of their own, judged by the sign-off
+# parasitics' slews before anything changes. Every edit comes after the
+# incremental global route starts, which routes only the nets changed
+# since: split before it, these nets were left without guides and 29 of
+# them stayed open (run 12).
+xeng_split_far_clock_loads $::env(CLOCK_GROUP_UM) $::env(CLOCK_FAR_UM) $::env(CLOCK_SLEW_NS) $::env(CLOCK_SPLIT_CELL) eco_clk_far
 
 # Slew, capacitance and fanout of signal nets
 repair_design -slew_margin 10 -cap_margin 10
