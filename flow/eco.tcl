@@ -146,7 +146,11 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires removed from $destroyed nets"
-global_route -end_incremental
+# The changed nets are routed within what the routed layout leaves free;
+# with the clock buffers among them this stopped on GRT-0232 (congestion
+# too high, run 12), so remaining overflow is handed to detailed routing,
+# which resolves it or reports it as violations.
+global_route -end_incremental -allow_congestion
 
 puts "eco: after repair, before routing"
 report_worst_slack -max
