@@ -128,7 +128,7 @@ $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	  ECO_FUNC_SDC=constraints/xeng_func.sdc ECO_SHIFT_SDC=constraints/xeng_shift.sdc \
 	  ECO_DRC_REPORT=$(LOGS_ECO)/eco_drc.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE) $(PLATFORM_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_GROUP_UM=$(call config,CLOCK_GROUP_UM) \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" CLOCK_FAR_SPLIT=$(call config,CLOCK_FAR_SPLIT) CLOCK_GROUP_UM=$(call config,CLOCK_GROUP_UM) \
 	  CLOCK_FAR_UM=$(call config,CLOCK_FAR_UM) CLOCK_SLEW_NS=$(call config,CLOCK_SLEW_NS) CLOCK_SPLIT_CELL=$(call config,CLOCK_SPLIT_CELL) \
 	  $(OPENROAD) flow/eco.tcl > $(LOGS_ECO)/5_4_eco.log 2>&1 || { tail -20 $(LOGS_ECO)/5_4_eco.log; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report

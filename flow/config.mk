@@ -139,7 +139,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # In the ECO, on a clock net whose loads see more than 0.2 ns of slew at
 # the slow corner (the specification's 150 ps at typical, with margin),
 # loads more than 450 um from the driver go, in groups within 80 um, under
-# a buffer of their own (flow/clock_split.tcl).
+# a buffer of their own (flow/clock_split.tcl). Off: the ECO's incremental
+# routing did not carry the new nets through (runs 12a and 12b).
+export CLOCK_FAR_SPLIT    = 0
 export CLOCK_GROUP_UM     = 80
 export CLOCK_FAR_UM       = 450
 export CLOCK_SLEW_NS      = 0.2

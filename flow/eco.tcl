@@ -3,8 +3,8 @@
 # electrical checks report on the routed layout:
 #   * slew, capacitance and fanout over the limits at the three corners
 #     (repair_design, clock nets of more than 8 loads split under buffers
-#     by location, and far clock loads under buffers of their own,
-#     clock_split.tcl),
+#     by location, and, when CLOCK_FAR_SPLIT is 1, far clock loads under
+#     buffers of their own, clock_split.tcl),
 #   * setup and hold in mode func (the sign-off mode SDC) at the slow and
 #     fast corners (repair_timing, without gate cloning, which copied clock
 #     gates),
@@ -17,9 +17,10 @@
 #   ECO_SPEF_SLOW, _TYP, _FAST sign-off's SPEF of ECO_IN at each corner
 #   ECO_FUNC_SDC, ECO_SHIFT_SDC
 #   SLOW_LIBS, TYP_LIBS, FAST_LIBS, DONT_USE_CELLS, FILL_CELLS, ECO_DRC_REPORT
-#   CLOCK_GROUP_UM, CLOCK_FAR_UM, CLOCK_SLEW_NS, CLOCK_SPLIT_CELL (clock_split.tcl)
+#   CLOCK_FAR_SPLIT, CLOCK_GROUP_UM, CLOCK_FAR_UM, CLOCK_SLEW_NS, CLOCK_SPLIT_CELL
+#   (clock_split.tcl)
 
-foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_TYP ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC TYP_LIBS CLOCK_GROUP_UM CLOCK_FAR_UM CLOCK_SLEW_NS CLOCK_SPLIT_CELL} {
+foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_TYP ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC TYP_LIBS CLOCK_FAR_SPLIT CLOCK_GROUP_UM CLOCK_FAR_UM CLOCK_SLEW_NS CLOCK_SPLIT_CELL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name not set"
   }
@@ -76,11 +77,15 @@ source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -start_incremental
 
 # Far clock loads under buffers of their own, judged by the sign-off
-# parasitics' slews before anything changes. Every edit comes after the
-# incremental global route starts, which routes only the nets changed
-# since: split before it, these nets were left without guides and 29 of
-# them stayed open (run 12).
-xeng_split_far_clock_loads $::env(CLOCK_GROUP_UM) $::env(CLOCK_FAR_UM) $::env(CLOCK_SLEW_NS) $::env(CLOCK_SPLIT_CELL) eco_clk_far
+# parasitics' slews before anything changes, when CLOCK_FAR_SPLIT is 1.
+# It is 0 in the flow: split before the incremental global route starts,
+# the new nets got no guides and 29 stayed open (run 12a); split after it,
+# the incremental route stopped on congestion (GRT-0232), and allowed to
+# end with it, detailed routing refused the antenna round's guides
+# (DRT-0352, run 12b).
+if {$::env(CLOCK_FAR_SPLIT)} {
+  xeng_split_far_clock_loads $::env(CLOCK_GROUP_UM) $::env(CLOCK_FAR_UM) $::env(CLOCK_SLEW_NS) $::env(CLOCK_SPLIT_CELL) eco_clk_far
+}
 
 # Slew, capacitance and fanout of signal nets
 repair_design -slew_margin 10 -cap_margin 10
@@ -146,11 +151,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires removed from $destroyed nets"
-# The changed nets are routed within what the routed layout leaves free;
-# with the clock buffers among them this stopped on GRT-0232 (congestion
-# too high, run 12), so remaining overflow is handed to detailed routing,
-# which resolves it or reports it as violations.
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 puts "eco: after repair, before routing"
 report_worst_slack -max
