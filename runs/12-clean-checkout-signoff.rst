@@ -11,9 +11,9 @@ sign-off run in both modes at every corner and the project's own checks::
    RECORD=1 make signoff THREADS=8
 
 12a is the chain at commit ad8cc28 (anchors, ECO on the func SDC at three
-corners with far clock loads split). 12b is the same folder after commit
-6a759d4, which fixed the ECO's order of edits: the content stamps reran
-only the ECO, its finishing and the sign-off.
+corners with far clock loads split). 12b and 12c are the same folder after
+later commits that changed only ``flow/eco.tcl`` and the ECO's settings:
+the content stamps reran only the ECO, its finishing and the sign-off.
 
 12a: the whole chain
 ====================
@@ -128,5 +128,26 @@ crossings, structure, sdc, constrained, exceptions, faults.
 12b: the ECO again, with the split in order
 ===========================================
 
-Running when this record was first written; its results follow when
-recorded.
+Commit 6a759d4 moved the far clock-load split after
+``global_route -start_incremental``. The incremental route then stopped::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 0%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Commit cd68400 let it end with the congestion (``-allow_congestion``).
+Detailed routing then reached 0 violations, antenna repair found 33 pin
+violations and inserted 54 diodes, and the next detailed route refused
+the new guides::
+
+   [INFO ANT-0001] Found 33 pin violations.
+   [INFO GRT-0015] Inserted 54 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+Commit 44db978 turns the split off (``CLOCK_FAR_SPLIT = 0``) and restores
+the plain end of the incremental route, so that the ECO runs as in 12a
+without the split's nets.
+
+12c: the ECO without the split
+==============================
+
+Running when this record was written; its results follow when recorded.
