@@ -19,7 +19,9 @@
 # stage, slew or not, added 353 buffers on 186 nets and doubled the tree
 # repair's hold buffers (run 11), so the split waits for the routed
 # layout's parasitics (flow/eco.tcl) and touches only nets with a slew to
-# mend.
+# mend. The ECO's incremental routing did not carry its nets through (runs
+# 12a and 12b), so the flow has it off (CLOCK_FAR_SPLIT = 0); the ECO
+# still uses xeng_clock_buffer for clock nets of more than 8 loads.
 
 # A buffer of MASTER named NAME_buf at (x, y) dbu, its input on NET and
 # its output on a new clock net NAME_net that takes over ITERMS

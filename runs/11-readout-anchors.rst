@@ -94,9 +94,9 @@ every clock net with loads more than 450 um from the driver, it added 353
 buffers on 186 nets. Against the same tree without it, tree repair then
 inserted 1,983 hold buffers instead of 968, and left setup at -2.73 ns
 instead of -2.55 ns. The split at the
-tree stage was dropped. It now runs only in the ECO, on the sign-off
+tree stage was dropped. It was then moved to the ECO, on the sign-off
 parasitics, and only on nets whose loads see more than 0.2 ns of slew at
-the slow corner. On run 09's layout that selects 23 nets and adds 45
+the slow corner (later turned off, run 12). On run 09's layout that selects 23 nets and adds 45
 buffers::
 
    clock_split: clknet_3_1_0_g_lane\[0\].u_power\/clk_sum: load slew 0.420 ns, 3 of 4 groups moved under buffers
