@@ -3,7 +3,7 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run 09); ``signoff run signoff/xeng.toml --record`` writes it, and the
+(run 12a); ``signoff run signoff/xeng.toml --record`` writes it, and the
 sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
@@ -120,3 +120,12 @@ has its record beside this file.
      - 11a: not converged; 11c: 0
      - not routed
      - not routed
+   * - 12a make signoff, clean checkout
+     - 2
+     - GDS after ECO (variant eco), whole sign-off
+     - -3.427 (func, slow, extracted); -1.69 before the ECO
+     - -77.43
+     - -0.061 (typical), -0.093 (fast); +0.024 (slow)
+     - 0
+     - kit deck 0, router 0; 29 opens (ECO clock nets), LVS failed
+     - 62.6%, 41,256 placed cells
