@@ -84,7 +84,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - An area budget per region, power lanes, registers and readout in
        the corridors, a blanking reserve in the upper west corridor.
      - first synthesis (area per region), global placement (density map)
-     - top band at 74% of its rows (run 01); global placement spreads it into the corridors (run 03)
+     - top band at 74% of its rows (run 01); global placement spreads it into the corridors (run 03); the readout's queue and the power units' output registers anchored in the east corridor, top band 71% placed, corridors about 70% (run 11c)
    * - DR-9
      - The locked ceiling of 60,000 cells lets a netlist of twice the
        estimate pass the size check.
