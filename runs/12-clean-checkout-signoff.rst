@@ -150,4 +150,81 @@ without the split's nets.
 12c: the ECO without the split
 ==============================
 
-Running when this record was written; its results follow when recorded.
+Commit 44db978, the same build folder; the stamps reran the ECO, its
+finishing and the sign-off (13:00 to 14:35). The ECO::
+
+   eco: before
+   worst slack max -1.69
+   worst slack min -0.06
+   [INFO RSZ-0038] Inserted 41 buffers in 130 nets.
+   eco: 4 clock buffers added
+       final | ... |    0.057 | ... |      0 | u_col_fft/u_dft/out_y_im\[23\]$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 50 hold buffers.
+   eco: wires removed from 979 nets
+
+Without the split's buffers, 979 nets were rerouted against 2,915 in
+12a. Detailed routing reached 0 violations, and its antenna round
+(24 pins, 61 diodes) ended with 0 violations and 0 antenna pins.
+
+Sign-off verdict::
+
+   SIGNOFF FAIL xeng (not signed off): 26 passed; failed: slack; open: clocks, electrical, goals; not applicable: frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 12a
+     - 12c
+   * - setup, func, slow
+     - -3.427 ns, 92 endpoints
+     - -0.797 ns, 34 endpoints, all in the readout's queue
+   * - hold, worst (func and shift)
+     - -0.093 ns (fast)
+     - +0.043 ns (fast), met at every corner
+   * - recovery
+     - -0.016 ns
+     - met
+   * - routing, LVS, parasitics
+     - 29 opens
+     - pass
+   * - clock-pin slew at typical
+     - 239.6 ps, 13 pins
+     - 339.9 ps, 107 pins (worst ``u_readout/entry[56]``)
+   * - electrical at slow
+     - 70 slew, 35 capacitance pins
+     - 40 slew, 26 capacitance pins
+   * - SRAM clock offset at slow (own script)
+     - 0.467 ns, spread 0.045 ns
+     - 0.441 ns, spread 0.137 ns: fails the script's 0.1 ns bar
+   * - power, IR
+     - 67.9 mW, 0.17%
+     - 67.3 mW, 0.17%
+   * - placed cells, cell area
+     - 41,256, 656,769 um^2
+     - 41,072, 653,400 um^2 (62.3%)
+
+Slack failed, rather than stood open, because three rows of
+``signoff/pending`` (recovery and hold, from 12a) matched nothing; they
+were removed and the pending rows rewritten from 12c. A re-check of the
+four groups with the new rows (``--only slack,clocks,electrical,goals``,
+its own ``--out``) follows below. ``runs/signoff.csv`` was recorded from
+12c.
+
+The project's own checks: scan shift (8 chains, 0 bits wrong),
+four-state, area, the clock report at typical and fast and the TopMetal2
+check passed; the clock report at slow failed on the SRAM spread::
+
+   slow  clk  sram pins 20  offset mean 0.441  least 0.368  most 0.505  spread 0.137 ns
+   clock_report: FAIL SRAM spread 0.137 ns over 0.1
+
+What failed or went unchecked
+=============================
+
+- 12b and 12c reran only the ECO onward in the clean folder; the chain
+  from synthesis to the base GDS ran from the clean checkout once (12a).
+- The readout still misses setup, and the flow cannot see it before
+  detailed routing.
+- The SRAM clock spread after the ECO was not traced to its nets.
+- The clock-pin slew grew from 13 to 107 pins without the split; which
+  nets carry it was not listed.

@@ -3,7 +3,7 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run 12a); ``signoff run signoff/xeng.toml --record`` writes it, and the
+(run 12c); ``signoff run signoff/xeng.toml --record`` writes it, and the
 sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
@@ -129,3 +129,12 @@ has its record beside this file.
      - 0
      - kit deck 0, router 0; 29 opens (ECO clock nets), LVS failed
      - 62.6%, 41,256 placed cells
+   * - 12c ECO without the clock split
+     - 2
+     - GDS after ECO (variant eco), whole sign-off
+     - -0.797 (func, slow, extracted), 34 endpoints
+     - -6.34
+     - +0.043 (fast), met at every corner
+     - 0
+     - kit deck 0, router 0, LVS pass
+     - 62.3%, 41,072 placed cells
