@@ -206,10 +206,13 @@ Sign-off verdict::
 
 Slack failed, rather than stood open, because three rows of
 ``signoff/pending`` (recovery and hold, from 12a) matched nothing; they
-were removed and the pending rows rewritten from 12c. A re-check of the
-four groups with the new rows (``--only slack,clocks,electrical,goals``,
-its own ``--out``) follows below. ``runs/signoff.csv`` was recorded from
-12c.
+were removed and the pending rows rewritten from 12c. A re-check with the
+new rows on the same layout (``--only slack,clocks,electrical,goals --out
+build/pending-check``) read slack, clocks and electrical as OPEN; goals
+could not be judged in that run, since its figures come from checks that
+``--only`` left out (``error bench_snapshot_cycles: this run measured no
+figure``), and the two goal rows are 12c's unchanged. The whole run was not
+repeated with the new rows. ``runs/signoff.csv`` was recorded from 12c.
 
 The project's own checks: scan shift (8 chains, 0 bits wrong),
 four-state, area, the clock report at typical and fast and the TopMetal2
