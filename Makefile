@@ -3,7 +3,21 @@
 LANES   ?= 2
 THREADS ?= 8
 
+# The blanking revision (REV=blank) is built from build/blank (make
+# blank-rtl) on the base's floorplan, in a work folder of its own
+REV ?= base
+ifeq ($(REV),blank)
+WORK := $(CURDIR)/build/flow-blank
+DESIGN_JSON := build/blank/design.json
+SIGNOFF_TOML := signoff/xeng-blank.toml
+BASE_WORK := $(CURDIR)/build/flow-lanes$(LANES)
+FROZEN_DEF := $(WORK)/frozen/floorplan.def
+REV_FILES := flow/frozen_def.tcl flow/frozen_floorplan.tcl flow/frozen_macros.tcl flow/frozen_rows.tcl flow/frozen_pdn.tcl flow/anchors_blank.tcl flow/anchors_blank_release.tcl
+else
 WORK := $(CURDIR)/build/flow-lanes$(LANES)
+DESIGN_JSON := design.json
+SIGNOFF_TOML := signoff/xeng.toml
+endif
 
 RESULTS := $(WORK)/results/ihp-sg13g2/xeng/base
 LOGS    := $(WORK)/logs/ihp-sg13g2/xeng/base
@@ -19,7 +33,7 @@ config = $(strip $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-       NUM_CORES=$(THREADS) LANES=$(LANES)
+       NUM_CORES=$(THREADS) LANES=$(LANES) $(REV_VARS)
 
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -29,9 +43,20 @@ TYP_LIBS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-RTL := $(shell grep -o '"rtl/[^"]*"' design.json | tr -d '"')
+RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 
-.PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
+# What the blanking revision sets in place of the base's floorplan, pin,
+# macro, row and grid scripts, and its anchors
+ifeq ($(REV),blank)
+BLANK_ANCHOR_BOX := 20 560 175 856
+REV_VARS := VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" FROZEN_DEF=$(FROZEN_DEF) \
+  IO_CONSTRAINTS=$(CURDIR)/flow/frozen_floorplan.tcl MACRO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_macros.tcl \
+  TAPCELL_TCL=$(CURDIR)/flow/frozen_rows.tcl PDN_TCL=$(CURDIR)/flow/frozen_pdn.tcl \
+  PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/anchors_blank.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/anchors_blank_release.tcl \
+  BLANK_ANCHOR_BOX="$(BLANK_ANCHOR_BOX)"
+endif
+
+.PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
 all: place
 
 # Stage inputs by content
@@ -42,7 +67,7 @@ common  = sed -n '1,/^\# synthesis$$/p' flow/config.mk
 
 define write_stamp
 	@mkdir -p $(STAMPS)
-	@{ $(common); $(call section,$(1)); cat $(2) /dev/null; echo "LANES=$(LANES)"; } | sha256sum > $@.new
+	@{ $(common); $(call section,$(1)); cat $(2) $(REV_FILES) /dev/null; echo "LANES=$(LANES) $(REV_VARS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
@@ -51,8 +76,22 @@ endef
 $(STAMPS)/synth: FORCE
 	$(call write_stamp,synthesis,$(RTL) constraints/xeng_flow.sdc flow/check_sdc.tcl)
 
+ifeq ($(REV),blank)
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb $(FROZEN_DEF) FORCE
+	$(call write_stamp,floorplan,$(RESULTS)/1_2_yosys.v $(FROZEN_DEF) flow/tracks.tcl flow/scan_replace.tcl flow/supply_check.tcl)
+
+# The base's floorplan, written as DEF without its cells from the base's
+# first database with placed pins
+$(FROZEN_DEF): $(BASE_WORK)/results/ihp-sg13g2/xeng/base/3_3_place_gp.odb flow/frozen_def.tcl
+	@mkdir -p $(dir $@)
+	FROZEN_BASE_ODB=$< FROZEN_DEF=$@ $(OPENROAD) flow/frozen_def.tcl > $(dir $@)frozen_def.log 2>&1 || { tail -5 $(dir $@)frozen_def.log; exit 1; }
+
+$(BASE_WORK)/results/ihp-sg13g2/xeng/base/3_3_place_gp.odb:
+	$(MAKE) --no-print-directory REV=base global-place
+else
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 	$(call write_stamp,floorplan,$(RESULTS)/1_2_yosys.v flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl flow/supply_check.tcl)
+endif
 
 $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call write_stamp,placement,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/anchors.tcl flow/anchors_release.tcl flow/wire_rc.tcl)
@@ -73,7 +112,7 @@ $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,finishing,$(STAMPS)/detail_route)
 
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
-	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl constraints/xeng_func.sdc constraints/xeng_shift.sdc signoff/xeng.toml)
+	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML))
 
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -117,7 +156,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish
 # then finished and streamed as the base one is.
 $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	$(MAKE) --no-print-directory check-sdc
-	signoff run signoff/xeng.toml -D variant=base -j $(THREADS) --only parasitics --out $(WORK)/eco-parasitics
+	signoff run $(SIGNOFF_TOML) -D variant=base -j $(THREADS) --only parasitics --out $(WORK)/eco-parasitics
 	mkdir -p $(RESULTS_ECO) $(LOGS_ECO)
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO)/6_1_fill.sdc
@@ -198,8 +237,28 @@ scan-shift:
 
 # The whole sign-off: the level rebuilt to GDS, the command's whole run and
 # the project's own checks (scripts/make_signoff.sh)
-signoff: gds
-	scripts/make_signoff.sh $(WORK) $(THREADS)
+# Both revisions: the base's floorplan and global placement first, since the
+# blanking revision starts from them, then both flows side by side, then each revision's
+# sign-off and project checks in turn. It fails where either fails.
+BLANK_THREADS ?= 6
+signoff:
+	$(MAKE) --no-print-directory REV=base global-place
+	$(MAKE) --no-print-directory blank-rtl
+	@mkdir -p build; failed=0; \
+	  $(MAKE) --no-print-directory REV=blank THREADS=$(BLANK_THREADS) gds > build/flow-blank.log 2>&1 & blank=$$!; \
+	  if $(MAKE) --no-print-directory REV=base gds; then \
+	    scripts/make_signoff.sh build/flow-lanes$(LANES) $(THREADS) signoff/xeng.toml || failed=1; \
+	    $(MAKE) --no-print-directory REV=base views || failed=1; \
+	  else echo "make signoff: the base's flow failed"; failed=1; fi; \
+	  if wait $$blank; then \
+	    scripts/make_signoff.sh build/flow-blank $(THREADS) signoff/xeng-blank.toml || failed=1; \
+	    $(MAKE) --no-print-directory REV=blank views || failed=1; \
+	  else tail -20 build/flow-blank.log; echo "make signoff: the blanking revision's flow failed (build/flow-blank.log)"; failed=1; fi; \
+	  exit $$failed
+
+# One revision's sign-off and project checks on what is built
+signoff-rev: gds
+	scripts/make_signoff.sh $(WORK) $(THREADS) $(SIGNOFF_TOML)
 
 # Clock tree slew in both modes at the three corners of a database, and the
 # SRAM offset, skew and insertion; the offset range is checked at slow in
@@ -259,6 +318,40 @@ ci:
 # [power] table of signoff/xeng.toml)
 power-sources:
 	POWER_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'
+
+# Hand-off views of a revision's final database, with the SPEF of its
+# whole sign-off run (scripts/write_views.sh)
+VIEWS_ODB      ?= $(RESULTS_ECO)/6_final.odb
+VIEWS_SPEF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_TOML)))/parasitics
+VIEWS_OUT      ?= $(WORK)/views
+views:
+	SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  scripts/write_views.sh $(VIEWS_ODB) $(VIEWS_SPEF_DIR) $(VIEWS_OUT) $(THREADS)
+
+# Macro placement and power grid of the blanking revision against the
+# base's final layout (scripts/check_frozen.tcl)
+FROZEN_BASE ?= $(CURDIR)/build/flow-lanes$(LANES)/results/ihp-sg13g2/xeng/eco/6_final.odb
+FROZEN_REV  ?= $(RESULTS_ECO)/6_final.odb
+check-frozen:
+	@mkdir -p $(REPORTS)
+	FROZEN_BASE=$(FROZEN_BASE) FROZEN_REV=$(FROZEN_REV) $(OPENROAD) scripts/check_frozen.tcl \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(REPORTS)/check_frozen.txt
+	@tail -1 $(REPORTS)/check_frozen.txt | grep -q '^check_frozen: pass'
+
+# The check must fail on the base with one SRAM moved by one site, and name
+# that SRAM alone
+check-frozen-selftest:
+	@mkdir -p $(REPORTS) $(WORK)/frozen-selftest
+	@r=$(REPORTS)/check_frozen_selftest.txt; moved=$(WORK)/frozen-selftest/moved.odb; \
+	FROZEN_BASE=$(FROZEN_BASE) FROZEN_MOVE=$$moved $(OPENROAD) scripts/check_frozen.tcl > $$r 2>&1; \
+	macro=$$(sed -n 's/^check_frozen: moved \([^ ]*\) by one site.*/\1/p' $$r); \
+	[ -n "$$macro" ] || { tail -1 $$r; echo "check-frozen-selftest: FAIL no SRAM was moved"; exit 1; }; \
+	FROZEN_BASE=$(FROZEN_BASE) FROZEN_REV=$$moved $(OPENROAD) scripts/check_frozen.tcl >> $$r 2>&1; status=$$?; \
+	rm -f $$moved; \
+	tail -1 $$r; \
+	[ $$status -ne 0 ] && tail -1 $$r | grep -qF "check_frozen: FAIL 1 difference in macros, first: macro $$macro:" \
+	  || { echo "check-frozen-selftest: FAIL the moved SRAM $$macro was not reported alone"; exit 1; }; \
+	echo "check-frozen-selftest: pass"
 
 # Blanking revision
 # The base's sources are copied into build/blank and eco/ is applied there:

@@ -58,22 +58,33 @@ Clocks
 
 ``clk`` runs at 133 MHz (7.5 ns) and ``pclk`` at up to 78 MHz; in scan
 shift both run at 25 MHz. The two are asynchronous, and every crossing goes
-through the synchronisers that the specification lists. The registers'
-insertion delay from each port at each corner is in the table below
-(project clock report on the signed-off layout); the chip's tree must
-balance its clock to the slice against these figures.
+through the synchronisers that the specification lists. The chip's tree
+must balance its clock to the slice against the insertion delays below.
+Each is the mean clock arrival of the port's registers (SRAMs and clock
+gates left out), counted from an ideal edge at the port without derates.
+They come from ``make views`` on run 13d's final database (flow variant
+``eco``) with the sign-off SPEF of each corner, in functional mode, and are
+the latencies that the Liberty views carry (see Views).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - slow
-     - typical
-     - fast
-   * - ``clk``, registers' mean
-     - see the release table
-     - see the release table
-     - see the release table
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``
+     - 2.443
+     - 1.557
+     - 1.077
+   * - ``pclk``
+     - 0.891
+     - 0.568
+     - 0.392
+
+The same measure with the functional SDC as it stands reads 2.550 ns for
+``clk`` at slow, because that SDC drives the port from an ``sg13g2_buf_4``.
+The chip's own driver takes that place.
 
 Power
 =====
@@ -126,11 +137,80 @@ in flight.
 Views
 =====
 
-``make gds`` builds the routed layout of the base revision under
-``build/flow-lanes2/results/ihp-sg13g2/xeng/eco/`` (``6_final.gds``,
-``6_final.odb``, ``6_final.v``), and the sign-off run writes SPEF at each
-corner under ``build/signoff/xeng/parasitics/``. The SDC of each mode is
-``constraints/xeng_func.sdc`` and ``constraints/xeng_shift.sdc``.
+``make views`` writes the hand-off views of one final database into
+``VIEWS_OUT`` (by default ``build/flow-lanes2/views/``). It reads the
+database named by ``VIEWS_ODB`` (by default the ECO variant's
+``6_final.odb``) with the GDS beside it, and the SPEF that the sign-off run
+extracts from that layout (``VIEWS_SPEF_DIR``, by default
+``build/signoff/xeng/parasitics/``). It builds neither, so ``make gds`` and
+a sign-off run that includes ``parasitics`` must come first. The views are
+never committed. ``scripts/write_views.sh`` does the work, one OpenROAD
+session at a time for each corner, and takes about a minute on three
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Source
+   * - layout
+     - ``xeng.gds``
+     - the flow's ``6_final.gds``, copied
+   * - abstract
+     - ``xeng.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing, functional mode
+     - ``xeng_slow_1p08V_125C.lib``, ``xeng_typ_1p20V_25C.lib``,
+       ``xeng_fast_1p32V_m40C.lib``
+     - ``write_timing_model``, one session for each corner
+   * - netlist
+     - ``xeng.v``, ``xeng_pg.v``
+     - ``write_verilog``, without and with supply pins
+   * - parasitics
+     - ``xeng_<corner>.spef``
+     - the sign-off extraction, copied
+   * - constraints
+     - ``xeng_func.sdc``, ``xeng_shift.sdc``
+     - ``constraints/``, copied
+   * - summary
+     - ``views.txt``
+     - insertion delay of each clock at each corner, file sizes
+
+The abstract has the block's outline and its 212 pins. VDD and VSS are
+pins on the 18 TopMetal1 straps of each net. Each also has one short
+TopMetal1 piece (6 x 19 um, between x = 903.8 and 923.5 um near
+y = 870 um) that the database holds as a pin shape. Metal1 to TopMetal1 are blocked over the whole block, so the
+chip routes over it on TopMetal2 alone.
+
+Each timing view is written in a session that has loaded only its own
+corner's Liberty (cells and SRAM) and SPEF. With two corners loaded, the
+fast view takes the slow clock-to-output: on run 13d such a fast view gave
+3.285 ns from ``clk`` to ``m_axis_tdata[0]`` at the lightest load, against
+1.382 ns from a session of its own. The views are written from the
+functional SDC without its ``set_driving_cell`` and ``set_timing_derate``
+lines, because ``write_timing_model`` counts a port's driving cell into
+every arc and the chip applies its own drivers and on-chip variation to
+the views. With the SDC as it stands, the slow view's clock-to-output and
+clock-tree arcs were 0.107 ns longer (run 13d). There is no view of scan shift mode, so shift
+timing at the chip needs the netlist and SPEF.
+
+The tree builder escapes the slash in 1,638 instance and net names that it
+derives under a kept module, and the sign-off extraction writes them with
+a plain slash. Both netlists of the views use the plain form, so that they
+match the SPEF. The flow's own ``6_final.v`` keeps the escaped form. The
+plain netlist leaves out the fill cells, and ``xeng_pg.v`` has every cell.
+
+Before it ends, the script checks the folder. Every file must exist and be
+non-empty, the LEF must have the block's size and the 212 ports of the
+database, each Liberty must be named after its corner and have the same
+212 ports, and every entry of the clock-to-output tables of
+``m_axis_tdata[0]`` must rise from fast to typical to slow. Each SPEF must
+be of ``xeng``, and ``views.txt`` must give both clocks at the three
+corners, rising from fast to slow. The script then breaks three copies of
+the folder (the slow Liberty in place of the fast one, one LEF pin
+removed, an empty SPEF) and fails unless the check fails on each of them
+for that reason.
 
 Blanking revision
 =================

@@ -2,11 +2,13 @@
 # make signoff: the sign-off command's whole run on the built level, then the
 # project's own checks of what the command does not measure. Every check
 # runs; the script fails at the end if any one failed.
-#   scripts/make_signoff.sh WORK THREADS
+#   scripts/make_signoff.sh WORK THREADS [CONFIG]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 work=${1:?flow folder}
 threads=${2:-8}
+config=${3:-signoff/xeng.toml}
+name=$(basename "$config" .toml)
 results=$work/results/ihp-sg13g2/xeng/eco
 logs=$work/logs/ihp-sg13g2/xeng/base
 out=$work/signoff-own
@@ -33,7 +35,7 @@ echo "== signoff run"
 # RECORD=1 renews runs/signoff.csv from this run (commit it afterwards)
 record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
-signoff run signoff/xeng.toml -j "$threads" "${record[@]}" > "$out/signoff.log" 2>&1
+signoff run "$config" -j "$threads" "${record[@]}" > "$out/signoff.log" 2>&1
 tail -1 "$out/signoff.log"
 grep -q "^SIGNOFF PASS" "$out/signoff.log" || failed+=("signoff")
 
@@ -42,7 +44,8 @@ run scan_shift scripts/scan_shift.sh "$results/6_final.odb" "$logs/3_1_place_gp_
 grep -q "SCAN PASS" "$out/scan_shift.log" || failed+=("scan_shift(no pass line)")
 
 # Four-state reset run
-run fourstate scripts/fourstate.sh "$out/fourstate"
+design=$(sed -n 's/^design = "\(.*\)"/\1/p' "$config")
+run fourstate env FOURSTATE_DESIGN="${design:-design.json}" scripts/fourstate.sh "$out/fourstate"
 
 # Utilisation of the final database
 run area env AREA_ODB="$results/6_final.odb" openroad -exit -no_init -threads "$threads" scripts/area_report.tcl
@@ -51,7 +54,7 @@ run area env AREA_ODB="$results/6_final.odb" openroad -exit -no_init -threads "$
 # and insertion, on the sign-off run's parasitics; the offset range is
 # checked at slow in functional mode. Without the SPEF the check fails: run
 # 13d's report fell back to global-route estimates under a wrong file name.
-spefdir=build/signoff/xeng/parasitics
+spefdir=build/signoff/$name/parasitics
 for mode in func shift; do
   for corner in slow typ fast; do
     libs=${!corner}
@@ -88,6 +91,16 @@ if [ -z "$weak_net" ] || ! grep "^clock_report: FAIL" "$out/clock_bad.log" | gre
   failed+=("clock_selftest")
 fi
 
+# A revision on a frozen floorplan: its macros and grid against the base's
+# final layout, and the same check on a copy with one SRAM moved
+start=$(sed -n '/^\[frozen\]/,/^\[/s/^start = "\(.*\)"/\1/p' "$config")
+if [ -n "$start" ]; then
+  run check_frozen make --no-print-directory REV=blank check-frozen FROZEN_BASE="$PWD/$start" FROZEN_REV="$PWD/$results/6_final.odb" THREADS=1
+  grep -q "^check_frozen: pass" "$out/check_frozen.log" || failed+=("check_frozen(no pass line)")
+  run check_frozen_selftest make --no-print-directory REV=blank check-frozen-selftest FROZEN_BASE="$PWD/$start" THREADS=1
+  grep -q "^check-frozen-selftest: pass" "$out/check_frozen_selftest.log" || failed+=("check_frozen_selftest(no pass line)")
+fi
+
 # No TopMetal2 in the GDS; the check must also fail on a GDS that has it
 run topmetal2 klayout -b -r scripts/topmetal2_check.py -rd gds="$results/6_final.gds"
 if klayout -b -r scripts/topmetal2_check.py -rd make_bad="$out/topmetal2_bad.gds" > "$out/topmetal2_bad.log" 2>&1; then
@@ -96,7 +109,7 @@ if klayout -b -r scripts/topmetal2_check.py -rd make_bad="$out/topmetal2_bad.gds
 fi
 
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "make signoff: FAIL ${failed[*]}"
+  echo "make signoff: $name FAIL ${failed[*]}"
   exit 1
 fi
-echo "make signoff: pass"
+echo "make signoff: $name pass"

@@ -4,6 +4,15 @@ include = "signoff/xeng.limits.toml"
 # into build/blank by make blank-rtl
 design = "build/blank/design.json"
 
+# As for the base, the signed-off layout is the ECO's (flow variant eco)
+[vars]
+variant = "eco"
+
+[files]
+synth = "build/flow-blank/results/ihp-sg13g2/xeng/base/1_2_yosys.v"
+odb = "build/flow-blank/results/ihp-sg13g2/xeng/$variant/6_final.odb"
+gds = "build/flow-blank/results/ihp-sg13g2/xeng/$variant/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -64,3 +73,230 @@ reason = "scan chains are stitched after global placement; the RTL declares the 
 [frozen]
 start = "build/flow-lanes2/results/ihp-sg13g2/xeng/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+reason = "the outline, pins and TopMetal1 supply straps are the base's; only the logic and its routing below TopMetal1 change (statement of work, section 5)"
+
+# The chip feeds the slice where its TopMetal2 straps land on the TopMetal1
+# straps (integration document, "Power"). Written by scripts/power_sources.tcl
+# from the floorplan database (make power-sources), the same as the base's.
+[power]
+sources.VDD = [
+  ["TopMetal1", 50.400, 47.565],
+  ["TopMetal1", 151.200, 47.565],
+  ["TopMetal1", 252.000, 47.565],
+  ["TopMetal1", 352.800, 47.565],
+  ["TopMetal1", 453.600, 47.565],
+  ["TopMetal1", 554.400, 47.565],
+  ["TopMetal1", 655.200, 47.565],
+  ["TopMetal1", 756.000, 47.565],
+  ["TopMetal1", 856.800, 47.565],
+  ["TopMetal1", 957.600, 47.565],
+  ["TopMetal1", 1058.400, 47.565],
+  ["TopMetal1", 1159.200, 47.565],
+  ["TopMetal1", 1260.000, 47.565],
+  ["TopMetal1", 1360.800, 47.565],
+  ["TopMetal1", 1461.600, 47.565],
+  ["TopMetal1", 1562.400, 47.565],
+  ["TopMetal1", 1663.200, 47.565],
+  ["TopMetal1", 1764.000, 47.565],
+  ["TopMetal1", 50.400, 237.825],
+  ["TopMetal1", 151.200, 237.825],
+  ["TopMetal1", 252.000, 237.825],
+  ["TopMetal1", 352.800, 237.825],
+  ["TopMetal1", 453.600, 237.825],
+  ["TopMetal1", 554.400, 237.825],
+  ["TopMetal1", 655.200, 237.825],
+  ["TopMetal1", 756.000, 237.825],
+  ["TopMetal1", 856.800, 237.825],
+  ["TopMetal1", 957.600, 237.825],
+  ["TopMetal1", 1058.400, 237.825],
+  ["TopMetal1", 1159.200, 237.825],
+  ["TopMetal1", 1260.000, 237.825],
+  ["TopMetal1", 1360.800, 237.825],
+  ["TopMetal1", 1461.600, 237.825],
+  ["TopMetal1", 1562.400, 237.825],
+  ["TopMetal1", 1663.200, 237.825],
+  ["TopMetal1", 1764.000, 237.825],
+  ["TopMetal1", 50.400, 428.085],
+  ["TopMetal1", 151.200, 428.085],
+  ["TopMetal1", 252.000, 428.085],
+  ["TopMetal1", 352.800, 428.085],
+  ["TopMetal1", 453.600, 428.085],
+  ["TopMetal1", 554.400, 428.085],
+  ["TopMetal1", 655.200, 428.085],
+  ["TopMetal1", 756.000, 428.085],
+  ["TopMetal1", 856.800, 428.085],
+  ["TopMetal1", 957.600, 428.085],
+  ["TopMetal1", 1058.400, 428.085],
+  ["TopMetal1", 1159.200, 428.085],
+  ["TopMetal1", 1260.000, 428.085],
+  ["TopMetal1", 1360.800, 428.085],
+  ["TopMetal1", 1461.600, 428.085],
+  ["TopMetal1", 1562.400, 428.085],
+  ["TopMetal1", 1663.200, 428.085],
+  ["TopMetal1", 1764.000, 428.085],
+  ["TopMetal1", 50.400, 618.345],
+  ["TopMetal1", 151.200, 618.345],
+  ["TopMetal1", 252.000, 618.345],
+  ["TopMetal1", 352.800, 618.345],
+  ["TopMetal1", 453.600, 618.345],
+  ["TopMetal1", 554.400, 618.345],
+  ["TopMetal1", 655.200, 618.345],
+  ["TopMetal1", 756.000, 618.345],
+  ["TopMetal1", 856.800, 618.345],
+  ["TopMetal1", 957.600, 618.345],
+  ["TopMetal1", 1058.400, 618.345],
+  ["TopMetal1", 1159.200, 618.345],
+  ["TopMetal1", 1260.000, 618.345],
+  ["TopMetal1", 1360.800, 618.345],
+  ["TopMetal1", 1461.600, 618.345],
+  ["TopMetal1", 1562.400, 618.345],
+  ["TopMetal1", 1663.200, 618.345],
+  ["TopMetal1", 1764.000, 618.345],
+  ["TopMetal1", 50.400, 808.605],
+  ["TopMetal1", 151.200, 808.605],
+  ["TopMetal1", 252.000, 808.605],
+  ["TopMetal1", 352.800, 808.605],
+  ["TopMetal1", 453.600, 808.605],
+  ["TopMetal1", 554.400, 808.605],
+  ["TopMetal1", 655.200, 808.605],
+  ["TopMetal1", 756.000, 808.605],
+  ["TopMetal1", 856.800, 808.605],
+  ["TopMetal1", 957.600, 808.605],
+  ["TopMetal1", 1058.400, 808.605],
+  ["TopMetal1", 1159.200, 808.605],
+  ["TopMetal1", 1260.000, 808.605],
+  ["TopMetal1", 1360.800, 808.605],
+  ["TopMetal1", 1461.600, 808.605],
+  ["TopMetal1", 1562.400, 808.605],
+  ["TopMetal1", 1663.200, 808.605],
+  ["TopMetal1", 1764.000, 808.605],
+  ["TopMetal1", 50.400, 998.865],
+  ["TopMetal1", 151.200, 998.865],
+  ["TopMetal1", 252.000, 998.865],
+  ["TopMetal1", 352.800, 998.865],
+  ["TopMetal1", 453.600, 998.865],
+  ["TopMetal1", 554.400, 998.865],
+  ["TopMetal1", 655.200, 998.865],
+  ["TopMetal1", 756.000, 998.865],
+  ["TopMetal1", 856.800, 998.865],
+  ["TopMetal1", 957.600, 998.865],
+  ["TopMetal1", 1058.400, 998.865],
+  ["TopMetal1", 1159.200, 998.865],
+  ["TopMetal1", 1260.000, 998.865],
+  ["TopMetal1", 1360.800, 998.865],
+  ["TopMetal1", 1461.600, 998.865],
+  ["TopMetal1", 1562.400, 998.865],
+  ["TopMetal1", 1663.200, 998.865],
+  ["TopMetal1", 1764.000, 998.865],
+]
+sources.VSS = [
+  ["TopMetal1", 62.400, 142.695],
+  ["TopMetal1", 163.200, 142.695],
+  ["TopMetal1", 264.000, 142.695],
+  ["TopMetal1", 364.800, 142.695],
+  ["TopMetal1", 465.600, 142.695],
+  ["TopMetal1", 566.400, 142.695],
+  ["TopMetal1", 667.200, 142.695],
+  ["TopMetal1", 768.000, 142.695],
+  ["TopMetal1", 868.800, 142.695],
+  ["TopMetal1", 969.600, 142.695],
+  ["TopMetal1", 1070.400, 142.695],
+  ["TopMetal1", 1171.200, 142.695],
+  ["TopMetal1", 1272.000, 142.695],
+  ["TopMetal1", 1372.800, 142.695],
+  ["TopMetal1", 1473.600, 142.695],
+  ["TopMetal1", 1574.400, 142.695],
+  ["TopMetal1", 1675.200, 142.695],
+  ["TopMetal1", 1776.000, 142.695],
+  ["TopMetal1", 62.400, 332.955],
+  ["TopMetal1", 163.200, 332.955],
+  ["TopMetal1", 264.000, 332.955],
+  ["TopMetal1", 364.800, 332.955],
+  ["TopMetal1", 465.600, 332.955],
+  ["TopMetal1", 566.400, 332.955],
+  ["TopMetal1", 667.200, 332.955],
+  ["TopMetal1", 768.000, 332.955],
+  ["TopMetal1", 868.800, 332.955],
+  ["TopMetal1", 969.600, 332.955],
+  ["TopMetal1", 1070.400, 332.955],
+  ["TopMetal1", 1171.200, 332.955],
+  ["TopMetal1", 1272.000, 332.955],
+  ["TopMetal1", 1372.800, 332.955],
+  ["TopMetal1", 1473.600, 332.955],
+  ["TopMetal1", 1574.400, 332.955],
+  ["TopMetal1", 1675.200, 332.955],
+  ["TopMetal1", 1776.000, 332.955],
+  ["TopMetal1", 62.400, 523.215],
+  ["TopMetal1", 163.200, 523.215],
+  ["TopMetal1", 264.000, 523.215],
+  ["TopMetal1", 364.800, 523.215],
+  ["TopMetal1", 465.600, 523.215],
+  ["TopMetal1", 566.400, 523.215],
+  ["TopMetal1", 667.200, 523.215],
+  ["TopMetal1", 768.000, 523.215],
+  ["TopMetal1", 868.800, 523.215],
+  ["TopMetal1", 969.600, 523.215],
+  ["TopMetal1", 1070.400, 523.215],
+  ["TopMetal1", 1171.200, 523.215],
+  ["TopMetal1", 1272.000, 523.215],
+  ["TopMetal1", 1372.800, 523.215],
+  ["TopMetal1", 1473.600, 523.215],
+  ["TopMetal1", 1574.400, 523.215],
+  ["TopMetal1", 1675.200, 523.215],
+  ["TopMetal1", 1776.000, 523.215],
+  ["TopMetal1", 62.400, 713.475],
+  ["TopMetal1", 163.200, 713.475],
+  ["TopMetal1", 264.000, 713.475],
+  ["TopMetal1", 364.800, 713.475],
+  ["TopMetal1", 465.600, 713.475],
+  ["TopMetal1", 566.400, 713.475],
+  ["TopMetal1", 667.200, 713.475],
+  ["TopMetal1", 768.000, 713.475],
+  ["TopMetal1", 868.800, 713.475],
+  ["TopMetal1", 969.600, 713.475],
+  ["TopMetal1", 1070.400, 713.475],
+  ["TopMetal1", 1171.200, 713.475],
+  ["TopMetal1", 1272.000, 713.475],
+  ["TopMetal1", 1372.800, 713.475],
+  ["TopMetal1", 1473.600, 713.475],
+  ["TopMetal1", 1574.400, 713.475],
+  ["TopMetal1", 1675.200, 713.475],
+  ["TopMetal1", 1776.000, 713.475],
+  ["TopMetal1", 62.400, 903.735],
+  ["TopMetal1", 163.200, 903.735],
+  ["TopMetal1", 264.000, 903.735],
+  ["TopMetal1", 364.800, 903.735],
+  ["TopMetal1", 465.600, 903.735],
+  ["TopMetal1", 566.400, 903.735],
+  ["TopMetal1", 667.200, 903.735],
+  ["TopMetal1", 768.000, 903.735],
+  ["TopMetal1", 868.800, 903.735],
+  ["TopMetal1", 969.600, 903.735],
+  ["TopMetal1", 1070.400, 903.735],
+  ["TopMetal1", 1171.200, 903.735],
+  ["TopMetal1", 1272.000, 903.735],
+  ["TopMetal1", 1372.800, 903.735],
+  ["TopMetal1", 1473.600, 903.735],
+  ["TopMetal1", 1574.400, 903.735],
+  ["TopMetal1", 1675.200, 903.735],
+  ["TopMetal1", 1776.000, 903.735],
+  ["TopMetal1", 62.400, 1093.995],
+  ["TopMetal1", 163.200, 1093.995],
+  ["TopMetal1", 264.000, 1093.995],
+  ["TopMetal1", 364.800, 1093.995],
+  ["TopMetal1", 465.600, 1093.995],
+  ["TopMetal1", 566.400, 1093.995],
+  ["TopMetal1", 667.200, 1093.995],
+  ["TopMetal1", 768.000, 1093.995],
+  ["TopMetal1", 868.800, 1093.995],
+  ["TopMetal1", 969.600, 1093.995],
+  ["TopMetal1", 1070.400, 1093.995],
+  ["TopMetal1", 1171.200, 1093.995],
+  ["TopMetal1", 1272.000, 1093.995],
+  ["TopMetal1", 1372.800, 1093.995],
+  ["TopMetal1", 1473.600, 1093.995],
+  ["TopMetal1", 1574.400, 1093.995],
+  ["TopMetal1", 1675.200, 1093.995],
+  ["TopMetal1", 1776.000, 1093.995],
+]

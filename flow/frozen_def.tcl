@@ -1,0 +1,23 @@
+# The base's floorplan as DEF, for the blanking revision
+# Every cell but the SRAMs is removed from a copy of the base's database
+# after global placement, the first to have its pins placed, so the DEF
+# holds outline, rows, tracks, pins, macro placement, halo blockages and
+# the power grid. Signal nets stay, since their ports go with them.
+
+read_db $::env(FROZEN_BASE_ODB)
+set block [ord::get_db_block]
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+
+set macros [llength [$block getInsts]]
+if {$macros != 10} {
+  utl::error FLW 981 "frozen floorplan: expected 10 SRAMs in the base's floorplan, found $macros"
+}
+utl::info FLW 982 "frozen floorplan: $macros SRAMs kept, $removed cells removed"
+write_def $::env(FROZEN_DEF)

@@ -1,0 +1,1 @@
+# Rows are the base's, already cut round the SRAMs and clear of the spine
