@@ -265,7 +265,15 @@ The clock tree stage realises the branch in three steps.
 
 The flow SDC is then sourced again with ``::clock_tree_built`` set, so the
 port budgets count from the tree's mean arrival, and timing repair runs at
-both corners (``flow/cts_post.tcl``).
+both corners (``flow/cts_post.tcl``). Repair adds slew buffers to the
+branch and moves the registers' mean, which took the offset from 0.443 ns
+at tuning to 0.205 ns at the end of the tree stage in run 13d, and routing
+took it lower again (0.002 to 0.093 ns at sign-off). After the repairs the
+chain is therefore shortened from the trunk's end, one cell at a time,
+until the offset is within 0.06 ns of ``SRAM_OFFSET_FINAL_NS`` (0.65 ns),
+which leaves room for the loss in routing. On run 13d's placement this
+gave 0.611 ns at slow at the tree stage (clock report on the tree
+database, 4 of the 6 chain cells removed).
 
 ``scripts/clock_report.tcl`` (``make clock-report``, and ``make signoff``
 on the final database) measures the result one corner at a time: the
@@ -287,6 +295,21 @@ arrivals spread over 1.391 ns at slow (mean 2.550 ns), most of it from the
 buffers of the clock slew repair, hold repair covered it (+0.043 ns at
 sign-off), and one input-stream register stood 0.608 ns before the mean,
 over the port bar.
+
+The tree stage therefore balances the port registers. A register counts as
+one when its D input comes from a data port (``s_axis_*``, ``m_axis_*``,
+``apb_*``) or its output reaches one, through logic; 356 are found. Any that
+is clocked more than 0.3 ns before its clock's mean arrival at slow, on the
+placement estimates, gets a ``sg13g2_buf_2`` on its own clock pin, one stage
+a round. The 0.2 ns left under the 0.5 ns bar covers the difference
+between the estimates and the extraction (run 13d: 0.04 ns on that register,
+up to 0.17 ns on the spread). On run 13d's placement three registers were
+balanced and the earliest port register came within 0.273 ns of the mean.
+
+Every clock net keeps at most 8 loads, the Liberty limit, and a clock net
+that reaches farther than 300 um gets an ``sg13g2_buf_16`` driver: run
+13d's slowest routed clock nets were 300 to 470 um long behind
+``sg13g2_buf_8`` buffers of the slew repair.
 
 Checks in the flow
 ==================

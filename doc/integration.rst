@@ -56,7 +56,7 @@ of the clock at that corner (constraints document, "Port budgets").
 Clocks
 ======
 
-``clk`` runs at 133 MHz (7.5 ns) and ``pclk`` at up to 78 MHz; in scan
+``clk`` runs at 133 MHz (7.5 ns) and ``pclk`` at 50 MHz; in scan
 shift both run at 25 MHz. The two are asynchronous, and every crossing goes
 through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.

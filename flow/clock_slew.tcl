@@ -83,11 +83,12 @@ proc ::clock_slew::loads {net} {
 }
 
 # One round over every clock net; returns {nets_over worst buffers_added}
-proc ::clock_slew::round {limit group_um near_um master gate_buffer {scope tree}} {
+proc ::clock_slew::round {limit group_um near_um master gate_buffer long_master {scope tree}} {
   variable block
   variable dbu
   set group_dbu [expr {$group_um * $dbu}]
   set near_dbu [expr {$near_um * $dbu}]
+  set long_dbu [expr {$::env(CLOCK_LONG_UM) * $dbu}]
   set prefix [expr {$scope eq "sram" ? "sram_clk_slew" : "clk_slew"}]
   set nets {}
   foreach net [$block getNets] {
@@ -123,6 +124,26 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer {scope tree}
     if {$macro || $driver eq ""} continue
     lassign [::clock_slew::loads $net] worst loads
     set worst_all [expr {max($worst_all, $worst)}]
+
+    # Long nets get a strong driver
+    # Run 13d's routed tree was slowest (0.807 ns at sign-off) on one-load
+    # nets of 300 to 470 um behind the halfway buffers below, which the
+    # router had detoured round the strips. The estimates read them under
+    # 0.12 ns, so length rather than slew decides here.
+    set far 0
+    foreach item $loads {
+      lassign $item iterm x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$limit < 1e9 && $far > $long_dbu && $driver_name ne "port" && [string match "sg13g2_buf_*" $driver_name]
+        && $driver_name ne [$long_master getName]} {
+      [$driver getInst] swapMaster $long_master
+      puts [format "clock_slew: %s (%s): %.0f um to its farthest load, driver to %s" \
+        [$net getName] $driver_name [expr {double($far) / $dbu}] [$long_master getName]]
+      incr added
+      continue
+    }
+
     if {$worst <= $limit || [llength $loads] == 0} continue
     incr over
 
@@ -154,10 +175,15 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer {scope tree}
     }
     set groups [lsort -real -index 0 $groups]
 
-    # The nearest group stays on the driver if it is near
+    # The nearest group stays on the driver if it is near, and if the
+    # driver then keeps no more than eight loads
     set first 0
     if {[lindex $groups 0 0] <= $near_dbu && [llength $groups] > 1} {
       set first 1
+      set kept [expr {[llength [lindex $groups 0 3]] + [llength $groups] - 1}]
+      if {$kept > $::env(CLOCK_FANOUT_MAX)} {
+        set first 0
+      }
     }
     set moved 0
     foreach entry [lrange $groups $first end] {
@@ -166,7 +192,7 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer {scope tree}
       if {[llength $group] > 1} {
         ::clock_slew::buffer $master $net $iterms $cx $cy $prefix
       } elseif {$d > $near_dbu} {
-        ::clock_slew::buffer $master $net $iterms [expr {($cx + $dx) / 2}] [expr {($cy + $dy) / 2}] $prefix
+        ::clock_slew::buffer $long_master $net $iterms [expr {($cx + $dx) / 2}] [expr {($cy + $dy) / 2}] $prefix
       } elseif {$driver_name eq $::env(CLOCK_GATE_CELL)} {
         # The clock gate has one drive strength, too weak for the 16 fF
         # input of the tree's root buffer below it
@@ -183,30 +209,252 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer {scope tree}
   return [list $over $worst_all $added]
 }
 
+# Clock nets in SCOPE with more loads than the Liberty fanout limit, which
+# binds clock nets too, get every load under new buffers, at most eight a
+# buffer and grouped by place. Every load then sits one stage lower, so the
+# net's loads stay balanced among themselves. Returns the buffers added.
+proc ::clock_slew::split_fanout {master scope} {
+  variable block
+  set limit $::env(CLOCK_FANOUT_MAX)
+  set prefix [expr {$scope eq "sram" ? "sram_clk_fanout" : "clk_fanout"}]
+  set added 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      if {[string match "sram_clk_*" [$net getName]] != ($scope eq "sram")} continue
+      lappend nets $net
+    }
+    set split 0
+    foreach net $nets {
+      set loads {}
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] ok x y
+          lappend loads [list $iterm $x $y [$iterm getId]]
+        }
+      }
+      if {[llength $loads] <= $limit} continue
+      if {$driver ne ""} {
+        lassign [$driver getAvgXY] ok dx dy
+      } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+
+      # Farthest load from the driver seeds a group of its nearest loads
+      set free [lsort -integer -index 3 $loads]
+      set groups 0
+      while {[llength $free] > 0} {
+        set seed ""
+        set seed_d -1
+        foreach item $free {
+          lassign $item iterm x y
+          set d [expr {abs($x - $dx) + abs($y - $dy)}]
+          if {$d > $seed_d} {
+            set seed $item
+            set seed_d $d
+          }
+        }
+        lassign $seed iterm sx sy
+        set keyed [lmap item $free {
+          list [expr {abs([lindex $item 1] - $sx) + abs([lindex $item 2] - $sy)}] $item
+        }]
+        set keyed [lsort -integer -index 0 $keyed]
+        set group [lmap entry [lrange $keyed 0 [expr {$limit - 1}]] {lindex $entry 1}]
+        set free [lmap entry [lrange $keyed $limit end] {lindex $entry 1}]
+        set n [llength $group]
+        set cx [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double($n))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double($n))}]
+        ::clock_slew::buffer $master $net [lmap item $group {lindex $item 0}] $cx $cy $prefix
+        incr groups
+      }
+      puts [format "clock_slew: %s: %d loads over the fanout limit, split under %d buffers" \
+        [$net getName] [llength $loads] $groups]
+      incr split
+      incr added $groups
+    }
+    if {!$split} break
+  }
+  return $added
+}
+
 # Rounds until no net in SCOPE (tree or sram) is over the limit; returns
 # the buffers added
 proc ::clock_slew::repair {scope} {
   set limit [expr {double($::env(CLOCK_SLEW_NS))}]
   set master [[ord::get_db] findMaster $::env(CLOCK_SLEW_CELL)]
   set gate_buffer [[ord::get_db] findMaster $::env(CLOCK_SLEW_GATE_CELL)]
-  if {$master eq "NULL" || $gate_buffer eq "NULL"} {
-    error "clock_slew: no master $::env(CLOCK_SLEW_CELL) or $::env(CLOCK_SLEW_GATE_CELL)"
+  set long_master [[ord::get_db] findMaster $::env(CLOCK_LONG_CELL)]
+  if {$master eq "NULL" || $gate_buffer eq "NULL" || $long_master eq "NULL"} {
+    error "clock_slew: no master $::env(CLOCK_SLEW_CELL), $::env(CLOCK_SLEW_GATE_CELL) or $::env(CLOCK_LONG_CELL)"
   }
   set total 0
   for {set r 1} {$r <= $::env(CLOCK_SLEW_ROUNDS)} {incr r} {
     estimate_parasitics -placement
-    lassign [round $limit $::env(CLOCK_GROUP_UM) $::env(CLOCK_NEAR_UM) $master $gate_buffer $scope] over worst added
-    utl::info FLW 982 [format "clock_slew: %s round %d, %d clock nets over %.3f ns (worst %.3f), %d buffers added" \
+    lassign [round $limit $::env(CLOCK_GROUP_UM) $::env(CLOCK_NEAR_UM) $master $gate_buffer $long_master $scope] over worst added
+    utl::info FLW 982 [format "clock_slew: %s round %d, %d clock nets over %.3f ns (worst %.3f), %d buffers added or upsized" \
       $scope $r $over $limit $worst $added]
     if {$added == 0} break
     incr total $added
     global_connect
     detailed_placement
   }
+  set split [::clock_slew::split_fanout $master $scope]
+  if {$split > 0} {
+    incr total $split
+    global_connect
+    detailed_placement
+  }
   estimate_parasitics -placement
-  lassign [round 1e9 $::env(CLOCK_GROUP_UM) $::env(CLOCK_NEAR_UM) $master $gate_buffer $scope] over worst added
+  lassign [round 1e9 $::env(CLOCK_GROUP_UM) $::env(CLOCK_NEAR_UM) $master $gate_buffer $long_master $scope] over worst added
   utl::info FLW 983 [format "clock_slew: %s, %d buffers in all; worst clock load slew %.3f ns" $scope $total $worst]
   return $total
+}
+
+# Registers whose D comes from a data input port or whose Q reaches a data
+# output port, through logic only
+proc ::clock_slew::port_registers {} {
+  variable block
+  set seen [dict create]
+  set registers [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![regexp $::env(CLOCK_PORT_PATTERN) [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+
+  # Input side
+  while {[llength $forward] > 0} {
+    set net [lindex $forward 0]
+    set forward [lrange $forward 1 end]
+    if {[dict exists $seen f[$net getId]] || [$net getSigType] eq "CLOCK"} continue
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "sg13g2_*df*" $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set registers [$inst getName] 1
+        }
+      } elseif {![$inst isBlock] && ![string match "*lgcp*" $master] && ![regexp {^sg13g2_dl[lh]} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend forward [$out getNet]
+          }
+        }
+      }
+    }
+  }
+
+  # Output side
+  while {[llength $backward] > 0} {
+    set net [lindex $backward 0]
+    set backward [lrange $backward 1 end]
+    if {[dict exists $seen b[$net getId]]} continue
+    dict set seen b[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "sg13g2_*df*" $master]} {
+        dict set registers [$inst getName] 1
+      } elseif {![$inst isBlock] && ![string match "*lgcp*" $master] && ![regexp {^sg13g2_dl[lh]} $master]} {
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND CLOCK}} {
+            lappend backward [$in getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Port registers clocked more than CLOCK_PORT_SKEW_NS before their clock's
+# mean register arrival (late, slow corner, SRAMs left out) get a buffer
+# ahead of them on their leaf net, one stage a round. Returns the buffers
+# added.
+proc ::clock_slew::balance_ports {} {
+  variable block
+  variable dbu
+  variable serial
+  set margin $::env(CLOCK_PORT_SKEW_NS)
+  set cell $::env(CLOCK_PORT_CELL)
+  set registers [lsort [::clock_slew::port_registers]]
+  if {[llength $registers] == 0} {
+    error "clock_slew: no port registers found"
+  }
+  set added 0
+  for {set round 1} {$round <= $::env(CLOCK_PORT_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set early 0
+    set counted 0
+    set worst 0.0
+    set inserted 0
+    foreach clock {clk pclk} {
+      set arrivals [dict create]
+      set sum 0.0
+      foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} continue
+        set t [get_property $pin arrival_max_rise]
+        if {$t eq "" || $t > 1e6} continue
+        dict set arrivals [$inst getName] [list $t $pin $iterm]
+        set sum [expr {$sum + $t}]
+      }
+      if {[dict size $arrivals] == 0} {
+        error "clock_slew: no clocked registers on $clock"
+      }
+      set mean [expr {$sum / [dict size $arrivals]}]
+
+      # Early port registers by leaf net
+      set leaves [dict create]
+      foreach inst $registers {
+        if {![dict exists $arrivals $inst]} continue
+        incr counted
+        lassign [dict get $arrivals $inst] t pin iterm
+        set gap [expr {$mean - $t}]
+        set worst [expr {max($worst, abs($gap))}]
+        if {$gap <= $margin} continue
+        incr early
+        dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
+      }
+      dict for {name entries} $leaves {
+        set iterms [lmap entry $entries {lindex $entry 0}]
+        set pins [lmap entry $entries {lindex $entry 1}]
+        set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        incr serial
+        insert_buffer -buffer_cell $cell -location [list $x $y] \
+          -load_pins $pins \
+          -buffer_name clk_port_buf_$serial -net_name clk_port_net_$serial
+        [[lindex $iterms 0] getNet] setSigType CLOCK
+        incr inserted
+      }
+    }
+    utl::info FLW 984 [format "clock_slew: port round %d, %d port registers timed, %d over %.2f ns before the mean (worst %.3f ns from it), %d buffers added" \
+      $round $counted $early $margin $worst $inserted]
+    if {$inserted == 0} break
+    incr added $inserted
+    global_connect
+    detailed_placement
+  }
+  return $added
 }
 
 set_propagated_clock [all_clocks]

@@ -133,9 +133,30 @@ export CLOCK_NEAR_UM      = 100
 export CLOCK_SLEW_ROUNDS  = 6
 export CLOCK_SLEW_CELL    = sg13g2_buf_8
 export CLOCK_SLEW_GATE_CELL = sg13g2_buf_4
+# Clock nets reaching farther than CLOCK_LONG_UM get a CLOCK_LONG_CELL
+# driver (run 13d's slowest routed clock nets were 300 to 470 um long
+# behind a sg13g2_buf_8), and no clock net keeps more than
+# CLOCK_FANOUT_MAX loads, the Liberty limit.
+export CLOCK_LONG_UM      = 300
+export CLOCK_LONG_CELL    = sg13g2_buf_16
+export CLOCK_FANOUT_MAX   = 8
+# Port registers (D from or Q to a data port matching CLOCK_PORT_PATTERN)
+# clocked more than CLOCK_PORT_SKEW_NS before their clock's mean register
+# arrival get delay buffers on their leaf net. Sign-off allows 0.5 ns, and
+# 0.3 ns on the estimates leaves 0.2 ns for their difference from the
+# extraction (run 13d's register arrivals moved by up to 0.08 ns on the mean
+# and 0.17 ns on the spread between global route and sign-off).
+export CLOCK_PORT_PATTERN = ^(s_axis|m_axis|apb)_
+export CLOCK_PORT_SKEW_NS = 0.3
+export CLOCK_PORT_CELL    = sg13g2_buf_2
+export CLOCK_PORT_ROUNDS  = 6
 export XENG_SDC           = $(PROJECT_DIR)/constraints/xeng_flow.sdc
 export SRAM_OFFSET_NS     = 0.5
 export SRAM_SPREAD_NS     = 0.08
+# After the tree's repairs the chain is shortened until the offset is this
+# again; the routed branch lost 0.1 to 0.2 ns of offset against the tree
+# stage in run 13d (0.205 ns at the tree, 0.002 to 0.093 ns at sign-off)
+export SRAM_OFFSET_FINAL_NS = 0.65
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 200
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,8 +1,10 @@
-# After the tree: the clock nets' slew repair, the SRAM branch, then the
+# After the tree: the clock nets' slew and fanout repair, the port
+# registers' balance, the SRAM branch, then the
 # mode SDC again so that the port budgets count from the tree's mean
 # arrival, then setup and hold repair at both corners (constraints document,
 # "Port budgets" and "SRAM clock branch").
 source [file join [file dirname [info script]] clock_slew.tcl]
+::clock_slew::balance_ports
 source [file join [file dirname [info script]] sram_clock.tcl]
 
 set ::clock_tree_built 1
@@ -24,6 +26,8 @@ if {![info exists ::env(XENG_CTS_REPAIR)] || $::env(XENG_CTS_REPAIR)} {
   # change to them is followed by another repair.
   set total [::clock_slew::repair tree]
   incr total [::clock_slew::repair sram]
+  incr total [::clock_slew::balance_ports]
+  incr total [::sram_clock::retune $::env(SRAM_OFFSET_FINAL_NS)]
   if {$total > 0} {
     repair_timing_helper
     detailed_placement

@@ -110,6 +110,7 @@ proc eco_violating_pins {} {
 }
 
 set upsized 0
+set largest {}
 for {set round 0} {$round < 3} {incr round} {
   set changed 0
   foreach name [eco_violating_pins] {
@@ -123,6 +124,7 @@ for {set round 0} {$round < 3} {incr round} {
       set inst [$driver instance]
       set master [get_property $inst ref_name]
       if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} continue
+      set done 0
       foreach bigger {2 4 8 16} {
         if {$bigger <= $size} continue
         set cell [get_lib_cells -quiet */${base}_$bigger]
@@ -130,7 +132,11 @@ for {set round 0} {$round < 3} {incr round} {
         replace_cell [get_full_name $inst] [get_name [lindex $cell 0]]
         puts "eco: [get_full_name $inst] $master to ${base}_$bigger for $name"
         incr changed
+        set done 1
         break
+      }
+      if {!$done} {
+        lappend largest $name
       }
     }
   }
@@ -138,6 +144,28 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$changed} break
 }
 puts "eco: $upsized drivers upsized for slew or capacitance"
+
+# Pins still over their limit whose driver has no larger size
+# An o21ai_1 drove an SRAM address pin at 0.622 ns in run 13d's sign-off,
+# and o21ai has no larger drive, so the pin gets its own buffer beside it
+# and the gate then drives only the buffer's input.
+set buffered 0
+set over [eco_violating_pins]
+foreach name [lsort -unique $largest] {
+  if {$name ni $over} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} continue
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
+  puts "eco: buffer beside $name"
+  incr buffered
+}
+puts "eco: $buffered pins buffered for slew"
 
 # Setup and hold in func at both corners
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -verbose

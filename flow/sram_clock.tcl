@@ -232,6 +232,46 @@ proc ::sram_clock::tune {target} {
   error "sram_clock: offset not reached in 40 rounds"
 }
 
+# After the tree's repairs, which add slew buffers to the branch and move
+# the registers' mean, the chain is shortened from the trunk's end, one cell
+# at a time, while the offset is under the target by more than 0.06 ns.
+proc ::sram_clock::mean_offset {} {
+  update
+  set times {}
+  foreach leaf $::sram_clock::leaves {
+    foreach iterm [lindex $leaf 1] {
+      lappend times [arrival $iterm]
+    }
+  }
+  set sum 0.0
+  foreach t $times { set sum [expr {$sum + $t}] }
+  return [expr {[register_mean] - $sum / [llength $times]}]
+}
+
+proc ::sram_clock::retune {target} {
+  variable block
+  set removed 0
+  set offset [mean_offset]
+  while {$target - $offset > 0.06} {
+    set a [$::sram_clock::trunk findITerm A]
+    set net [$a getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sram_clk_buf_*" [[$driver getInst] getName]]} {
+      break
+    }
+    set cell [$driver getInst]
+    set in [[$cell findITerm A] getNet]
+    $a disconnect
+    $a connect $in
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    incr removed
+    set offset [mean_offset]
+  }
+  puts [format "sram_clock: retune removed %d chain cells, offset %.3f ns" $removed $offset]
+  return $removed
+}
+
 ::sram_clock::build
 # One trunk across the stack gave 0.37 ns of slew at slow (run 13)
 ::clock_slew::repair sram
