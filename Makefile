@@ -12,7 +12,7 @@ DESIGN_JSON := build/blank/design.json
 SIGNOFF_TOML := signoff/xeng-blank.toml
 BASE_WORK := $(CURDIR)/build/flow-lanes$(LANES)
 FROZEN_DEF := $(WORK)/frozen/floorplan.def
-REV_FILES := flow/frozen_def.tcl flow/frozen_floorplan.tcl flow/frozen_macros.tcl flow/frozen_rows.tcl flow/frozen_pdn.tcl flow/anchors_blank.tcl flow/anchors_blank_release.tcl
+REV_FILES := flow/frozen_def.tcl flow/frozen_floorplan.tcl flow/frozen_macros.tcl flow/frozen_rows.tcl flow/frozen_pdn.tcl flow/frozen_pins.tcl flow/anchors_blank.tcl flow/anchors_blank_release.tcl
 else
 WORK := $(CURDIR)/build/flow-lanes$(LANES)
 DESIGN_JSON := design.json
@@ -51,7 +51,7 @@ ifeq ($(REV),blank)
 BLANK_ANCHOR_BOX := 20 560 175 856
 REV_VARS := VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" FROZEN_DEF=$(FROZEN_DEF) \
   IO_CONSTRAINTS=$(CURDIR)/flow/frozen_floorplan.tcl MACRO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_macros.tcl \
-  TAPCELL_TCL=$(CURDIR)/flow/frozen_rows.tcl PDN_TCL=$(CURDIR)/flow/frozen_pdn.tcl \
+  TAPCELL_TCL=$(CURDIR)/flow/frozen_rows.tcl PDN_TCL=$(CURDIR)/flow/frozen_pdn.tcl PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_pins.tcl \
   PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/anchors_blank.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/anchors_blank_release.tcl \
   BLANK_ANCHOR_BOX="$(BLANK_ANCHOR_BOX)"
 endif
