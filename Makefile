@@ -49,6 +49,9 @@ RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 # macro, row and grid scripts, and its anchors
 ifeq ($(REV),blank)
 BLANK_ANCHOR_BOX := 20 560 175 856
+# The statement of work expects the revision at about 56% of the core less
+# the macros, counted as at freeze
+CHECK_UTILISATION := 56
 REV_VARS := VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" FROZEN_DEF=$(FROZEN_DEF) \
   IO_CONSTRAINTS=$(CURDIR)/flow/frozen_floorplan.tcl MACRO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_macros.tcl \
   TAPCELL_TCL=$(CURDIR)/flow/frozen_rows.tcl PDN_TCL=$(CURDIR)/flow/frozen_pdn.tcl PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_pins.tcl \
@@ -198,7 +201,7 @@ clean-flow:
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 
 check-floorplan:
-	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.txt
+	CHECK_ODB=$(PLACED) UTILISATION_TARGET=$(CHECK_UTILISATION) $(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.txt
 	@tail -1 $(REPORTS)/check_floorplan.txt | grep -q "check_floorplan: pass"
 
 area-report:

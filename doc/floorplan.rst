@@ -394,6 +394,38 @@ location:
 In run 03 the chains held 699 or 700 ``clk`` flops each and the ``pclk``
 chain 50 flops, so a pattern shifts in 700 cycles, 28 us at 25 MHz.
 
+Blanking revision
+=================
+
+The blanking revision is built on the base's floorplan, not on one derived
+again. ``make REV=blank`` (``build/flow-blank``) writes the base's database
+after global placement, the first that has its pins placed, as DEF with
+every cell but the SRAMs removed (``flow/frozen_def.tcl``). The revision's
+floorplan step reads it in place of the pin, macro, row and grid scripts
+(``flow/frozen_floorplan.tcl``): outline, rows, tracks, pins, SRAM
+placement, halo blockages and every shape of the power grid come from it.
+The stock flow would place the pins again after the first global
+placement, so the pin placer is replaced by a check that every pin has its
+place (``flow/frozen_pins.tcl``), and the grid step only connects the
+cells' supply pins (``flow/frozen_pdn.tcl``).
+
+The blanking unit goes where the plan reserved 45,000 um^2 for it, in the
+upper west corridor beside the ingress. Its 382 registers and 14 clock
+gates are held there through both global placements, in the box from
+(20, 560) to (175, 856) um, with half a register's width free beside each
+(``flow/anchors_blank.tcl``, after the base's anchors). Everything else
+follows the base: the same anchors, tree, routing and ECO scripts.
+
+``make check-frozen`` compares the revision's final database with the
+base's: every SRAM's master, place, orientation and status, and every
+special wire and supply pin shape of VDD and VSS, as sorted lists
+(``scripts/check_frozen.tcl``). ``make check-frozen-selftest`` moves one
+SRAM of the base by one site in a copy and expects the check to fail on
+that SRAM alone. Run 13d's floorplan database against its own final layout
+passes, so routing and the ECO add no special shape. Sign-off's own
+``[frozen]`` table in ``signoff/xeng-blank.toml`` holds ports, pins, pin
+order, outline and the TopMetal1 layer to the base's final layout.
+
 Checks
 ======
 

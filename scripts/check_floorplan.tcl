@@ -66,6 +66,9 @@ set free_area [expr {$core_area - $macro_area}]
 set utilisation [expr {100.0 * ($cell_area - $added_area) / $free_area}]
 set with_repair [expr {100.0 * $cell_area / $free_area}]
 set target [dict get $settings UTILISATION_TARGET]
+if {[info exists ::env(UTILISATION_TARGET)] && $::env(UTILISATION_TARGET) ne ""} {
+  set target $::env(UTILISATION_TARGET)
+}
 set message [format "utilisation %.1f%% without the flow's buffers (target %s%%), %.1f%% with them; core less macros %.0f um2" \
   $utilisation $target $with_repair $free_area]
 if {abs($utilisation - $target) > 2.0 || $with_repair > 70.0} {
