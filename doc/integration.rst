@@ -119,7 +119,8 @@ Test
 ====
 
 Eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``; chain 7 is
-clocked by ``pclk`` and the others by ``clk``. ``scan_en`` selects shift,
+clocked by ``pclk`` and the others by ``clk``. In the base, chains 0 to 6
+hold 605 or 606 flops and chain 7 holds 50 (run 13d). ``scan_en`` selects shift,
 and ``test_mode`` bypasses the reset synchronisers and enables every clock
 gate through its test input, so both must be low in functional mode. ``make scan-shift``
 flushes a pattern through every chain of a database.
@@ -217,7 +218,20 @@ Blanking revision
 
 The blanking revision adds the blanking statistic of the specification's
 "Blanking revision" behind ``BLANK_CTRL``. It changes no pin, and its
-outline, pin places, macro placement and power grid are the base's.
+outline, pin places, macro placement and power grid are the base's, taken
+from the base's database (floorplan document, "Blanking revision"), so the
+two are interchangeable in the chip's floorplan and power grid. After
+reset the statistic is off and the revision behaves as the base. Its
+registers use the offsets that the base reserved (interface document,
+"Registers"), and ``apb_prdata[23:16]`` now carries a count of closes
+(``SEQ``) beside each blanked-snapshot count.
+
+Chip integration should expect these differences: the clock insertion
+delays, the port timing and the power of the revision's own views, about
+4% more cell area in the upper west corridor, and its own scan chains (the
+same eight ports, 663 or 664 ``clk`` flops in chains 0 to 6 and 59 ``pclk``
+flops in chain 7, run 14a).
+``make REV=blank views`` writes its views under ``build/flow-blank/views/``.
 
 Not signed off
 ==============
