@@ -48,7 +48,7 @@ RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 # What the blanking revision sets in place of the base's floorplan, pin,
 # macro, row and grid scripts, and its anchors
 ifeq ($(REV),blank)
-BLANK_ANCHOR_BOX := 20 560 175 856
+BLANK_ANCHOR_BOX := 20 300 175 856
 # The statement of work expects the revision at about 56% of the core less
 # the macros, counted as at freeze
 CHECK_UTILISATION := 56

@@ -1,9 +1,11 @@
 # Anchors of the blanking revision
-# The base's anchors, and the blanking unit's registers in the upper west
-# corridor beside the ingress, where the floorplan reserved room for the
+# The base's anchors, and the blanking unit's registers in the west
+# corridor below the ingress, where the floorplan reserved room for the
 # unit (floorplan document, "Regions"). Its registers are spread over the
-# box's rows with half their width free beside each, since all 382 do not
-# fit at the base anchors' spacing; the unit's logic follows them.
+# box's rows from the north, with their own width free beside each, as the
+# base's anchors are; the unit's logic follows them. Packed at half a width into the
+# corridor's upper 300 um (run 14), the corridor reached 81 to 106% of its
+# rows there and global routing did not converge.
 
 source [file join [file dirname [info script]] anchors.tcl]
 
@@ -40,7 +42,7 @@ foreach row [$block getRows] {
 
 set index 0
 set count [llength $cells]
-foreach item [lsort -integer -index 0 $rows] {
+foreach item [lsort -integer -decreasing -index 0 $rows] {
   set row [lindex $item 1]
   set bbox [$row getBBox]
   set site [[$row getSite] getWidth]
@@ -54,7 +56,7 @@ foreach item [lsort -integer -index 0 $rows] {
     $inst setLocation $x [$bbox yMin]
     $inst setPlacementStatus FIRM
     incr index
-    set x [expr {[$bbox xMin] + (($x + 3 * $width / 2 - [$bbox xMin] + $site - 1) / $site) * $site}]
+    set x [expr {[$bbox xMin] + (($x + 2 * $width - [$bbox xMin] + $site - 1) / $site) * $site}]
   }
 }
 if {$index < $count} {
