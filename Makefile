@@ -12,7 +12,7 @@ DESIGN_JSON := build/blank/design.json
 SIGNOFF_TOML := signoff/xeng-blank.toml
 BASE_WORK := $(CURDIR)/build/flow-lanes$(LANES)
 FROZEN_DEF := $(WORK)/frozen/floorplan.def
-REV_FILES := flow/frozen_def.tcl flow/frozen_floorplan.tcl flow/frozen_macros.tcl flow/frozen_rows.tcl flow/frozen_pdn.tcl flow/frozen_pins.tcl flow/anchors_blank.tcl flow/anchors_blank_release.tcl
+REV_FILES := flow/frozen_def.tcl flow/frozen_floorplan.tcl flow/frozen_macros.tcl flow/frozen_rows.tcl flow/frozen_pdn.tcl flow/frozen_pins.tcl
 else
 WORK := $(CURDIR)/build/flow-lanes$(LANES)
 DESIGN_JSON := design.json
@@ -46,17 +46,14 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 
 # What the blanking revision sets in place of the base's floorplan, pin,
-# macro, row and grid scripts, and its anchors
+# macro, row and grid scripts
 ifeq ($(REV),blank)
-BLANK_ANCHOR_BOX := 20 300 175 856
 # The statement of work expects the revision at about 56% of the core less
 # the macros, counted as at freeze
 CHECK_UTILISATION := 56
 REV_VARS := VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" FROZEN_DEF=$(FROZEN_DEF) \
   IO_CONSTRAINTS=$(CURDIR)/flow/frozen_floorplan.tcl MACRO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_macros.tcl \
-  TAPCELL_TCL=$(CURDIR)/flow/frozen_rows.tcl PDN_TCL=$(CURDIR)/flow/frozen_pdn.tcl PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_pins.tcl \
-  PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/anchors_blank.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/anchors_blank_release.tcl \
-  BLANK_ANCHOR_BOX="$(BLANK_ANCHOR_BOX)"
+  TAPCELL_TCL=$(CURDIR)/flow/frozen_rows.tcl PDN_TCL=$(CURDIR)/flow/frozen_pdn.tcl PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_pins.tcl
 endif
 
 .PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE

@@ -409,12 +409,20 @@ placement, so the pin placer is replaced by a check that every pin has its
 place (``flow/frozen_pins.tcl``), and the grid step only connects the
 cells' supply pins (``flow/frozen_pdn.tcl``).
 
-The blanking unit goes where the plan reserved 45,000 um^2 for it, in the
-upper west corridor beside the ingress. Its 382 registers and 14 clock
-gates are held there through both global placements, in the box from
-(20, 560) to (175, 856) um, with half a register's width free beside each
-(``flow/anchors_blank.tcl``, after the base's anchors). Everything else
-follows the base: the same anchors, tree, routing and ECO scripts.
+The plan reserved 45,000 um^2 for the blanking unit in the upper west
+corridor, beside the ingress, but the base's placement already fills that
+corridor to about 70% with the row engine's overflow. Two placements that
+held the unit's 382 registers and 14 clock gates there failed (run 14
+record). Packed at half a register's width into the corridor's upper
+300 um, the corridor reached 81 to 106% of its rows in 100 um bins and
+global routing did not converge. Spread from the ingress down the corridor
+at the base anchors' spacing, the top band filled to about 90%, and the
+tree stage's last legalisation moved cells up to 487 um (setup -12.08 ns).
+The revision therefore keeps the base's anchors only and leaves the unit to
+the placer, which puts it in the west corridor's lower half (centroid at
+x = 79, y = 273 um) with every region under 92% of its rows in 100 um bins;
+its tree stage then ended at -0.05 ns and global routing converged (run
+14c).
 
 ``make check-frozen`` compares the revision's final database with the
 base's: every SRAM's master, place, orientation and status, and every
