@@ -181,10 +181,8 @@ $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 # parasitics extracted from it: the first round's rerouting moved a few
 # pins over their limits (run 14: one SRAM address slew, one SRAM output
 # load, rst_n recovery -0.020 ns), which only its own extraction shows.
-$(WORK)/eco2-parasitics/parasitics/slow_1p08V_125C.spef: $(RESULTS_ECO)/6_final.gds
+$(RESULTS_ECO2)/6_final.gds: $(STAMPS)/eco2
 	signoff run $(SIGNOFF_TOML) -D variant=eco -j $(THREADS) --only parasitics --out $(WORK)/eco2-parasitics
-
-$(RESULTS_ECO2)/6_final.gds: $(STAMPS)/eco2 $(WORK)/eco2-parasitics/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(RESULTS_ECO2) $(LOGS_ECO2)
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO2)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO2)/6_1_fill.sdc

@@ -1,9 +1,8 @@
-# Input of a later ECO round: the last round's layout, routed globally afresh
+# Input of a later ECO round: the last round's layout without its guides
 # A layout that an ECO round has already changed keeps global-route guides
 # that its detailed routing no longer follows, and repair_design then stops
-# on a net whose guides reach one of its two pins (run 14d: RSZ-0074).
-# Without guides the ECO's incremental global route has nothing to start
-# from (EST-0005), so the guides are replaced by a new global route.
+# on a net whose guides reach one of its two pins (run 14d: RSZ-0074), so
+# the next round routes globally afresh.
 read_db $::env(ECO_GUIDES_IN)
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
@@ -13,8 +12,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 997 "eco guides: cleared on $cleared nets"
-
-remove_fillers
-source [file join [file dirname [info script]] grt_pre.tcl]
-global_route -congestion_iterations 30
 write_db $::env(ECO_GUIDES_OUT)
