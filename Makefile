@@ -117,7 +117,7 @@ $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
 	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML))
 
 $(STAMPS)/eco2: $(RESULTS_ECO)/6_final.gds FORCE
-	$(call write_stamp,finishing,$(STAMPS)/eco flow/eco.tcl flow/eco_guides.tcl)
+	$(call write_stamp,finishing,$(STAMPS)/eco flow/eco.tcl)
 
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -186,9 +186,7 @@ $(RESULTS_ECO2)/6_final.gds: $(STAMPS)/eco2
 	mkdir -p $(RESULTS_ECO2) $(LOGS_ECO2)
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO2)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO2)/6_1_fill.sdc
-	ECO_GUIDES_IN=$(RESULTS_ECO)/6_final.odb ECO_GUIDES_OUT=$(RESULTS_ECO2)/6_0_in.odb \
-	  $(OPENROAD) flow/eco_guides.tcl > $(LOGS_ECO2)/5_3_guides.log 2>&1 || { tail -5 $(LOGS_ECO2)/5_3_guides.log; exit 1; }
-	ECO_IN=$(RESULTS_ECO2)/6_0_in.odb ECO_OUT=$(RESULTS_ECO2)/6_1_fill.odb \
+	ECO_IN=$(RESULTS_ECO)/6_final.odb ECO_OUT=$(RESULTS_ECO2)/6_1_fill.odb \
 	  ECO_SPEF_SLOW=$(WORK)/eco2-parasitics/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(WORK)/eco2-parasitics/parasitics/fast_1p32V_m40C.spef \
 	  ECO_SPEF_TYP=$(WORK)/eco2-parasitics/parasitics/typ_1p20V_25C.spef \
