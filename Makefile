@@ -25,8 +25,6 @@ REPORTS := $(WORK)/reports/ihp-sg13g2/xeng/base
 STAMPS  := $(WORK)/stamps
 RESULTS_ECO := $(WORK)/results/ihp-sg13g2/xeng/eco
 LOGS_ECO    := $(WORK)/logs/ihp-sg13g2/xeng/eco
-RESULTS_ECO2 := $(WORK)/results/ihp-sg13g2/xeng/eco2
-LOGS_ECO2    := $(WORK)/logs/ihp-sg13g2/xeng/eco2
 # The flow's don't-use list (flow/config.mk) and the platform's, for the ECO
 FLOW_DONT_USE := $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' flow/config.mk | sed 's/export DONT_USE_CELLS *=//; s/\\//g')
 PLATFORM_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -116,9 +114,6 @@ $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
 	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML))
 
-$(STAMPS)/eco2: $(RESULTS_ECO)/6_final.gds FORCE
-	$(call write_stamp,finishing,$(STAMPS)/eco flow/eco.tcl)
-
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -177,27 +172,6 @@ $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-# A second round of the same ECO on the first one's layout, with the
-# parasitics extracted from it: the first round's rerouting moved a few
-# pins over their limits (run 14: one SRAM address slew, one SRAM output
-# load, rst_n recovery -0.020 ns), which only its own extraction shows.
-$(RESULTS_ECO2)/6_final.gds: $(STAMPS)/eco2
-	signoff run $(SIGNOFF_TOML) -D variant=eco -j $(THREADS) --only parasitics --out $(WORK)/eco2-parasitics
-	mkdir -p $(RESULTS_ECO2) $(LOGS_ECO2)
-	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO2)/5_route.sdc
-	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO2)/6_1_fill.sdc
-	ECO_IN=$(RESULTS_ECO)/6_final.odb ECO_OUT=$(RESULTS_ECO2)/6_1_fill.odb \
-	  ECO_SPEF_SLOW=$(WORK)/eco2-parasitics/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(WORK)/eco2-parasitics/parasitics/fast_1p32V_m40C.spef \
-	  ECO_SPEF_TYP=$(WORK)/eco2-parasitics/parasitics/typ_1p20V_25C.spef \
-	  ECO_FUNC_SDC=constraints/xeng_func.sdc ECO_SHIFT_SDC=constraints/xeng_shift.sdc \
-	  ECO_DRC_REPORT=$(LOGS_ECO2)/eco_drc.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE) $(PLATFORM_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  $(OPENROAD) flow/eco.tcl > $(LOGS_ECO2)/5_4_eco.log 2>&1 || { tail -20 $(LOGS_ECO2)/5_4_eco.log; exit 1; }
-	$(ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
-	$(ORFS) FLOW_VARIANT=eco2 do-gds
-
 synth: $(RESULTS)/1_synth.odb
 
 # The three SDC files on the synthesised netlist, each in a session of its own
@@ -214,7 +188,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-gds: $(RESULTS_ECO2)/6_final.gds
+gds: $(RESULTS_ECO)/6_final.gds
 
 clean-flow:
 	rm -rf $(WORK)
@@ -347,7 +321,7 @@ power-sources:
 
 # Hand-off views of a revision's final database, with the SPEF of its
 # whole sign-off run (scripts/write_views.sh)
-VIEWS_ODB      ?= $(RESULTS_ECO2)/6_final.odb
+VIEWS_ODB      ?= $(RESULTS_ECO)/6_final.odb
 VIEWS_SPEF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_TOML)))/parasitics
 VIEWS_OUT      ?= $(WORK)/views
 views:
@@ -357,7 +331,7 @@ views:
 # Macro placement and power grid of the blanking revision against the
 # base's final layout (scripts/check_frozen.tcl)
 FROZEN_BASE ?= $(CURDIR)/build/flow-lanes$(LANES)/results/ihp-sg13g2/xeng/eco/6_final.odb
-FROZEN_REV  ?= $(RESULTS_ECO2)/6_final.odb
+FROZEN_REV  ?= $(RESULTS_ECO)/6_final.odb
 check-frozen:
 	@mkdir -p $(REPORTS)
 	FROZEN_BASE=$(FROZEN_BASE) FROZEN_REV=$(FROZEN_REV) $(OPENROAD) scripts/check_frozen.tcl \

@@ -9,9 +9,7 @@ work=${1:?flow folder}
 threads=${2:-8}
 config=${3:-signoff/xeng.toml}
 name=$(basename "$config" .toml)
-# The signed-off layout is the second ECO round's (flow variant eco2)
-variant=eco2
-results=$work/results/ihp-sg13g2/xeng/$variant
+results=$work/results/ihp-sg13g2/xeng/eco
 logs=$work/logs/ihp-sg13g2/xeng/base
 out=$work/signoff-own
 mkdir -p "$out"
@@ -37,7 +35,7 @@ echo "== signoff run"
 # RECORD=1 renews runs/signoff.csv from this run (commit it afterwards)
 record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
-signoff run "$config" -D variant=$variant -j "$threads" "${record[@]}" > "$out/signoff.log" 2>&1
+signoff run "$config" -j "$threads" "${record[@]}" > "$out/signoff.log" 2>&1
 tail -1 "$out/signoff.log"
 grep -q "^SIGNOFF PASS" "$out/signoff.log" || failed+=("signoff")
 
