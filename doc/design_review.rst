@@ -208,8 +208,15 @@ and the changed plan, and who worked concrete cases through it.
        and to a setup slack of zero or more on the input paths.
      - the revision's global placement (region densities, input-path
        setup), ``blank_workload``
-     - ``blank_workload`` passes on the revision's bench (run so-blank);
-       the placement figures are open, since the revision is not laid out
+     - ``blank_workload`` passes on the revision's bench (run so-blank).
+       The finding held: anchored in the reserve, the corridor reached 81
+       to 106% of its rows and global routing did not converge (run 14),
+       and spread down the corridor the tree stage's legalisation failed
+       (run 14b). Left to the placer, the unit sits in the west corridor's
+       lower half and every region stays under 92% of its rows in 100 um
+       bins; placement +0.01 ns, global route -0.28 ns after repair (run
+       14c). The netlist is 57.1% of the core less the macros (run 14c,
+       ``make check-floorplan``).
    * - BR-6
      - With ``ON`` = 0 the base testbench's register and reset cases fail
        on the revision: 0x020 reads 0x2000 and stores writes, and the

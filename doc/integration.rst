@@ -237,5 +237,12 @@ Not signed off
 ==============
 
 The release table in the README lists every target with its result and
-every open item with its cause. The TopMetal2 landing above is an
-assumption, and current density in the grid is not judged by sign-off.
+every open item with its cause. At release 1.0 the base misses three bars
+by small margins, all on nets that the ECO rerouted: the ``rst_n`` path to
+the core-reset flag's synchroniser by 0.020 ns at slow, one SRAM address
+pin's input slew by 0.018 ns and one SRAM output's load by 1.15 fF (run
+14). The first is met if the chip delivers ``rst_n`` at least 0.02 ns
+inside its 3.75 ns budget. The blanking
+revision has no signed-off layout and no views. The TopMetal2 landing
+above is an assumption, and current density in the grid is not judged by
+sign-off.

@@ -3,7 +3,7 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run 13d); ``signoff run signoff/xeng.toml --record`` writes it, and the
+(run 14, base); ``signoff run signoff/xeng.toml --record`` writes it, and the
 sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
@@ -173,4 +173,49 @@ has its record beside this file.
      - -0.040
      - 0
      - not read when recorded; ECO changed 637 nets
+     -
+   * - 14 base, clean clone of 7c5896d
+     - 2
+     - GDS after ECO (variant eco), whole sign-off
+     - +0.143 (``clk``, extracted); ``rst_n`` path -0.020
+     - -0.04 (path delay group)
+     - +0.039
+     - 0
+     - kit deck 0, router 0, LVS pass
+     - 63.7%, 40,569 placed cells
+   * - 14 blanking revision, registers packed in the upper west corridor
+     - 2
+     - global route, stopped
+     - -1.25 (tree stage)
+     - -36.42
+     - +0.05
+     - not converged after 7 rounds
+     - not routed
+     - 57.1% before the flow's buffers
+   * - 14b blanking revision, registers spread down the corridor
+     - 2
+     - tree stage, stopped
+     - -12.08
+     - -779.09
+     - +0.05
+     -
+     - not routed
+     -
+   * - 14c blanking revision, unit left to the placer
+     - 2
+     - global route, then routing
+     - -0.28 (global route)
+     - -0.94
+     - -0.04
+     - 0
+     - not finished
+     -
+   * - 14d base, second ECO round
+     - 2
+     - ECO, stopped (RSZ-0074, EST-0005)
+     -
+     -
+     -
+     -
+     -
      -

@@ -1,0 +1,155 @@
+==================================================
+14: both revisions from a clean clone, release 1.0
+==================================================
+
+Run 14 is ``make signoff`` in a fresh clone of the repository, with an
+empty build folder, at commit 7c5896d, on 8 threads for the base and 6 for
+the blanking revision. It builds the base and then the blanking revision
+on the base's floorplan, side by side once the base's global placement
+stands. Later letters reuse the same clone's folders after the commits
+named, and the content stamps rerun only what changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What changed
+     - Reached
+   * - 14a
+     - 14e36ad (working tree)
+     - first layout of the blanking revision on the frozen floorplan
+     - placement; 100 ports on the wrong edges, fixed in 7c5896d
+   * - 14
+     - 7c5896d
+     - tree stage of 08817c9 (fanout split, port-register balance, long
+       clock nets on ``sg13g2_buf_16``, SRAM chain retuned), the revision
+       with its registers packed in the upper west corridor
+     - base: ECO and whole sign-off; revision: global route, stopped
+   * - 14b
+     - 5597aa0
+     - the revision's registers spread from the ingress down the west
+       corridor
+     - revision: tree stage, stopped
+   * - 14c
+     - 5597aa0 with the base's anchors only (committed as b2bb2c9)
+     - the revision's unit left to the placer
+     - revision: see below
+   * - 14d
+     - ff606e1, 65ce9bb, e39a475 (reverted in 73a24b6)
+     - base: a second ECO round (flow variant ``eco2``) on the first
+       round's layout with its own extraction
+     - stopped in the ECO's repair, see below
+
+Base
+====
+
+Synthesis to global placement reproduced run 13d exactly (placement
+slack -0.02 ns). The tree stage is the one judged on run 13d's placement
+(clock-tree record in the constraints document): no clock net over 8
+loads, three port registers balanced by a buffer each, the SRAM chain
+shortened by four cells after repair. From the tree stage's log::
+
+   clock_slew: port round 1, 356 port registers timed, 3 over 0.30 ns before the mean (worst 0.424 ns from it), 3 buffers added
+   sram_clock: retune removed 4 chain cells, offset 0.641 ns
+   worst slack max -0.04
+   worst slack min 0.05
+
+Global routing converged after 14 extra iterations, and its repair left
+-0.81 ns (13d: +0.07) after the antenna round's legaliser moved a cell
+166 um. Detailed routing took 1 h 23 min, and the routed layout read
+-0.17 ns before the ECO. The first ECO round upsized 12 SRAM address
+drivers and read +0.13 / +0.05 ns before its routing.
+
+.. list-table:: Whole sign-off of the first ECO round (run 14)
+   :header-rows: 1
+
+   * - Item
+     - Run 13d
+     - Run 14
+   * - verdict
+     - FAIL: slack (stale pending row), clocks, electrical
+     - FAIL: slack, clocks (stale pending row), electrical
+   * - setup, slow
+     - +0.169 ns
+     - recovery -0.020 ns, ``rst_n`` to ``u_regs/u_core_flag/stage1``
+       (2 endpoints)
+   * - hold, fast
+     - +0.043 ns
+     - +0.039 ns
+   * - fanout
+     - one clock buffer at 9
+     - met
+   * - port register skew
+     - 0.608 ns (bar 0.5)
+     - met
+   * - slew, slow
+     - 3 SRAM address pins, worst 0.622 ns
+     - 1 pin, ``u_acc_s0_l1`` ``B_ADDR[3]`` 0.6129 ns (0.533 ns in the
+       extraction that the ECO read)
+   * - capacitance, slow
+     - met
+     - 1 pin, ``u_acc_s1_l0`` ``A_DOUT[12]`` 65.15 fF (limit 64)
+   * - power, typical
+     - 73.6 mW
+     - 74.8 mW
+   * - IR drop
+     - 0.12% VDD
+     - 0.144% (1.73 mV)
+   * - placed cells
+     - 40,841
+     - 40,569
+
+Every miss left is one that the first round's own rerouting made, which
+only an extraction of its own layout shows. Run 14d tried the same ECO
+again on that layout with that extraction (flow variant ``eco2``). It read
+the three misses (and an antenna-loaded data net at fanout 12, which
+sign-off counts as capacitance), but repair_design stopped on the first
+round's stored guides::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_ingress/rebuffer19589/X' and net 'u_ingress/net19580' at grid (39600, 68400): found route to 1 pins, expected 2
+
+With the guides cleared, the incremental global route had nothing to start
+from (EST-0005), and a global route written to the database before the
+round did not give it one either. The second round was withdrawn, so the
+signed-off layout stays the first round's. A second round needs the
+global routes of the first round's layout rebuilt in the same session as
+its edits.
+
+Blanking revision
+=================
+
+Run 14a found the stock flow placing the pins again after the first
+global placement: 100 ports landed on the wrong edges, and
+``make check-floorplan`` failed on them. ``flow/frozen_pins.tcl`` replaces
+the pin placer with a check that every pin keeps the base's place.
+
+Three placements were tried for the unit (region figures in 100 um bins
+of the tree database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Unit's registers
+     - Result
+   * - 14
+     - anchored at half a width in the west corridor's upper 300 um
+     - west corridor at 81 to 106% of its rows at y = 500 to 800 um
+       (base 67 to 96%); tree stage -1.25 ns; global routing did not
+       converge after seven rounds of 30 iterations (stopped)
+   * - 14b
+     - anchored from the ingress down the corridor at a width apart
+     - placement -0.07 ns; the tree stage's last legalisation moved cells up
+       to 487 um (HPWL +11%) and left -12.08 ns (stopped)
+   * - 14c
+     - left to the placer
+     - the unit in the west corridor's lower half (centroid x = 79,
+       y = 273 um); placement +0.01 ns; tree stage -0.05 / +0.05 ns;
+       global routing converged after 17 extra iterations, -0.28 ns after
+       its repair
+
+The revision's netlist is 57.1% of the core less the macros before the
+flow's buffers (61.1% with them), against 52.8% for the base by the same
+measure (``make check-floorplan`` on the global placements); the
+statement of work expected about 56%.
