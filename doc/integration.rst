@@ -62,7 +62,7 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` on run 13d's final database (flow variant
+They come from ``make views`` on run 14's final database (flow variant
 ``eco``) with the sign-off SPEF of each corner, in functional mode, and are
 the latencies that the Liberty views carry (see Views).
 
@@ -74,16 +74,17 @@ the latencies that the Liberty views carry (see Views).
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.443
-     - 1.557
-     - 1.077
+     - 2.434
+     - 1.561
+     - 1.086
    * - ``pclk``
-     - 0.891
-     - 0.568
-     - 0.392
+     - 0.896
+     - 0.574
+     - 0.401
 
-The same measure with the functional SDC as it stands reads 2.550 ns for
-``clk`` at slow, because that SDC drives the port from an ``sg13g2_buf_4``.
+The same measure with the functional SDC as it stands reads 2.488 ns for
+``clk`` at slow (run 14's clock report), because that SDC drives the port
+from an ``sg13g2_buf_4``.
 The chip's own driver takes that place.
 
 Power
