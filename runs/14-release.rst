@@ -100,6 +100,55 @@ drivers and read +0.13 / +0.05 ns before its routing.
      - 40,841
      - 40,569
 
+From the sign-off log (``make_signoff.sh``, rerun after the first
+``make signoff`` was stopped for the second ECO round)::
+
+   FAIL  slack        41 of 42 items passed, 212 s
+           fail recovery/func/slow_1p08V_125C: -0.020259 ns (at least 0), rst_n to u_regs/u_core_flag/stage1$_DFF_PN0_/RESET_B; 2 of 4267 endpoints miss, by 0.03971 ns in all
+   FAIL  electrical   15 of 20 items passed, 209 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_acc_s1_l0/u_macro/A_DOUT[12] 65.15 fF (at most 64)
+   PASS  ir           2 of 2 items passed, 578 s
+   PASS  drc          3 of 3 items passed, 2249 s
+
+The ``clk`` group's worst setup path at slow has +0.143 ns
+(``timing/func/slow_1p08V_125C/setup.rpt``); the miss is in the path-delay
+group of the ``rst_n`` crossing. The drop items read
+``drop/VSS 0.144 % (at most 3), 1.73 mV at clk_slew_buf_315`` and
+``drop/VDD 0.12875 %, 1.54 mV``, with the 108 assumed TopMetal2 landings
+of each net as sources. The clocks and electrical checks also failed on
+the pending rows for fanout and port skew, under which nothing failed any
+more; those rows are gone.
+
+The project's clock report on sign-off's SPEF (``signoff-own``)::
+
+   slow  clk  registers  4239  insertion mean 2.488  min 2.008  max 3.100  skew 1.092 ns
+   slow  clk  sram pins 20  offset mean 0.473  least 0.306  most 0.557  spread 0.251 ns
+   slow  tree  nets 1666  pins 8004  worst slew 0.445 ns at clkbuf_leaf_4_clk/A (net clk_slew_net_266)  over 0.150 ns: 25
+
+.. list-table:: Project clock report on sign-off's SPEF
+   :header-rows: 1
+
+   * - Figure
+     - Run 13d
+     - Run 14
+   * - tree pins over 150 ps, slow / typical / fast
+     - 41 / 16 / 12
+     - 25 / 8 / 4
+   * - worst tree pin slew, slow
+     - 0.807 ns
+     - 0.445 ns
+   * - SRAM offset, spread, slow
+     - 0.002 ns, 0.404 ns
+     - 0.473 ns, 0.251 ns
+   * - register spread, slow
+     - 1.391 ns
+     - 1.092 ns
+
+Scan shift, the four-state run, the TopMetal2 check (and its failing
+copy) and the clock report's weakened-buffer test pass; ``make views``
+wrote every view and its check passed and failed on its three broken
+copies.
+
 Every miss left is one that the first round's own rerouting made, which
 only an extraction of its own layout shows. Run 14d tried the same ECO
 again on that layout with that extraction (flow variant ``eco2``). It read

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 work=${1:?flow folder}
 threads=${2:-8}
 config=${3:-signoff/xeng.toml}
-name=$(basename "$config" .toml)
+config_name=$(basename "$config" .toml)
 results=$work/results/ihp-sg13g2/xeng/eco
 logs=$work/logs/ihp-sg13g2/xeng/base
 out=$work/signoff-own
@@ -54,7 +54,7 @@ run area env AREA_ODB="$results/6_final.odb" openroad -exit -no_init -threads "$
 # and insertion, on the sign-off run's parasitics; the offset range is
 # checked at slow in functional mode. Without the SPEF the check fails: run
 # 13d's report fell back to global-route estimates under a wrong file name.
-spefdir=build/signoff/$name/parasitics
+spefdir=build/signoff/$config_name/parasitics
 for mode in func shift; do
   for corner in slow typ fast; do
     libs=${!corner}
@@ -109,7 +109,7 @@ if klayout -b -r scripts/topmetal2_check.py -rd make_bad="$out/topmetal2_bad.gds
 fi
 
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "make signoff: $name FAIL ${failed[*]}"
+  echo "make signoff: $config_name FAIL ${failed[*]}"
   exit 1
 fi
-echo "make signoff: $name pass"
+echo "make signoff: $config_name pass"
