@@ -2,7 +2,8 @@
 # Every cell but the SRAMs is removed from a copy of the base's database
 # after global placement, the first to have its pins placed, so the DEF
 # holds outline, rows, tracks, pins, macro placement, halo blockages and
-# the power grid. Signal nets stay, since their ports go with them.
+# the power grid. Signal nets stay, since their ports go with them, but
+# join nothing else.
 
 read_db $::env(FROZEN_BASE_ODB)
 set block [ord::get_db_block]
@@ -12,6 +13,18 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     odb::dbInst_destroy $inst
     incr removed
+  }
+}
+
+# The SRAMs' signal pins are disconnected too: reading the DEF joins pins
+# to nets by name, and the base's tie nets carry names that the revision's
+# own tie nets reuse (run 14c: B_BIST_EN of u_transpose/u_tbank1 landed on a
+# tie-high net, and the gate-level bench failed).
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
   }
 }
 

@@ -34,7 +34,8 @@ named, and the content stamps rerun only what changed.
    * - 14c
      - 5597aa0 with the base's anchors only (committed as b2bb2c9)
      - the revision's unit left to the placer
-     - revision: see below
+     - revision: ECO and sign-off; its netlist was wrong from the
+       floorplan on (below), fixed in the floorplan step only
    * - 14d
      - ff606e1, 65ce9bb, e39a475 (reverted in 73a24b6)
      - base: a second ECO round (flow variant ``eco2``) on the first
@@ -202,3 +203,32 @@ The revision's netlist is 57.1% of the core less the macros before the
 flow's buffers (61.1% with them), against 52.8% for the base by the same
 measure (``make check-floorplan`` on the global placements); the
 statement of work expected about 56%.
+
+Run 14c went on to routing (0 violations, no antenna violation left,
++0.11 ns before the ECO), and its ECO buffered six SRAM address pins whose
+drivers had no larger size (+0.28 ns after it). Its sign-off, from the
+ECO's layout, passed the frozen table (ports, pins, pin order, outline,
+TopMetal1), slack at every corner, macros, grid, placement, routing,
+antenna, crossings and structure (each shown as failing only on its own
+stale pending row), but failed equivalence and the
+gate-level bench::
+
+   fail macros: 8 of 3080 macro inputs differ from the synthesised netlist: u_transpose.u_tbank1.u_macro/B_BIST_DIN[6], ..., u_transpose.u_tbank1.u_macro/B_BIST_EN and 3 more
+   fail final/test=blank_workload: fails from seed1, seed2, seed3, ones: BENCH FAIL (86 errors)
+
+The cause is the frozen floorplan. The DEF written from the base kept the
+SRAMs' signal connections, and reading it joins pins to nets by name
+(``Updated 33356 nets and 3534 connections``): the base's tie nets carry
+auto-generated names (``net1904``) that the revision's own tie nets reuse,
+so ``B_BIST_EN`` of ``u_transpose/u_tbank1`` was joined to a tie-high net
+of another SRAM. ``flow/frozen_def.tcl`` now disconnects the SRAMs' signal
+pins before it writes the DEF. Rebuilt to the floorplan (working tree,
+base run 13d's global placement, which run 14 reproduced), the read
+updates 0 connections and every ``u_tbank1`` BIST pin is on its own
+tie-low cell, as in the synthesised netlist. The revision's layout must be
+built again from the floorplan; the electrical misses that run 14c's
+sign-off found (one SRAM bit-mask pin at 0.867 ns of slew, two SRAM
+outputs at 68.91 and 67.83 fF, one port register 0.573 ns early) were
+read on the wrong netlist. LVS passed on it (its one failing item was
+the stale pending row), power and IR stopped on the failing gate-level
+workload, and DRC was stopped unfinished.
