@@ -400,7 +400,11 @@ Blanking revision
 The blanking revision is built on the base's floorplan, not on one derived
 again. ``make REV=blank`` (``build/flow-blank``) writes the base's database
 after global placement, the first that has its pins placed, as DEF with
-every cell but the SRAMs removed (``flow/frozen_def.tcl``). The revision's
+every cell but the SRAMs removed and the SRAMs' signal pins disconnected
+(``flow/frozen_def.tcl``). Reading a DEF joins pins to nets by name, and
+the base's tie nets carry generated names that the revision's own tie
+nets reuse, so with those connections left in, run 14c's revision had an
+SRAM's BIST enable on another SRAM's tie-high net. The revision's
 floorplan step reads it in place of the pin, macro, row and grid scripts
 (``flow/frozen_floorplan.tcl``): outline, rows, tracks, pins, SRAM
 placement, halo blockages and every shape of the power grid come from it.
