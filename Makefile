@@ -100,10 +100,10 @@ $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,placement,$(STAMPS)/global_place flow/place_repair.tcl flow/tie_share.tcl)
 
 $(STAMPS)/tree: $(RESULTS)/3_place.odb FORCE
-	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_slew.tcl flow/sram_clock.tcl flow/cts_post.tcl constraints/xeng_flow.sdc)
+	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_slew.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/rebuffer_chains.tcl constraints/xeng_flow.sdc)
 
 $(STAMPS)/global_route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl)
+	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl)
 
 $(STAMPS)/detail_route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call write_stamp,routing,$(STAMPS)/global_route)

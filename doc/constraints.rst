@@ -271,7 +271,12 @@ at tuning to 0.205 ns at the end of the tree stage in run 13d, and routing
 took it lower again (0.002 to 0.093 ns at sign-off). After the repairs the
 chain is therefore shortened from the trunk's end, one cell at a time,
 until the offset is within 0.06 ns of ``SRAM_OFFSET_FINAL_NS`` (0.65 ns),
-which leaves room for the loss in routing. On run 13d's placement this
+which leaves room for the loss in routing. A delay cell removed can take
+0.2 to 0.4 ns at once (tree trial 15: 0.793 ns), so ``sg13g2_buf_2``
+cells go back in, one at a time, while the offset is more than 0.06 ns
+over the target, and the trunk is never left on a delay cell: on trial
+15's global route a ``sg13g2_dlygate4sd3_1`` driving the trunk's input
+read 0.187 ns of slew at its output. On run 13d's placement this
 gave 0.611 ns at slow at the tree stage (clock report on the tree
 database, 4 of the 6 chain cells removed).
 
@@ -310,6 +315,25 @@ Every clock net keeps at most 8 loads, the Liberty limit, and a clock net
 that reaches farther than 300 um gets an ``sg13g2_buf_16`` driver: run
 13d's slowest routed clock nets were 300 to 470 um long behind
 ``sg13g2_buf_8`` buffers of the slew repair.
+
+Distances in the tree stage run along the route that a clock wire can
+take. The SRAMs obstruct Metal1 to Metal4, and Metal5 runs east to west,
+so no vertical wire crosses a strip row: a clock net whose driver lies in
+one channel or band and a load in another is routed round the strips,
+through the spine or a corridor. In run 14 all 25 tree pins over the bar at
+slow (worst 0.445 ns) sat at the end of such nets, 340 to 360 um apart on
+the placement estimate and about 1,000 um routed with 0.2 to 0.3 pF of
+wire, and the SRAM branch's leaf for channel C1's west strip, fed across
+two strip rows, arrived 0.25 ns after the others. The estimate ignores the
+strips, so it read all of them short. A load farther than ``CLOCK_SPLIT_UM``
+(400 um) along its route therefore gets an ``sg13g2_buf_16`` on the way: at
+the gap's mouth on the load's side where the route goes round a strip,
+else at the mouth on the driver's side, else halfway; a point less than
+``CLOCK_NEAR_UM`` from either end is skipped, so that a buffer legalised
+beside a mouth is not followed by another there. Every clock net below
+then runs within one channel, band or gap, where the estimate holds. On
+run 14's placement this added 277 buffers to the register tree and 7 to
+the SRAM branch in four rounds (tree trial 15).
 
 Checks in the flow
 ==================

@@ -25,6 +25,20 @@
 # driver of its net, at its pin on the die's edge. The SRAM branch is built
 # afterwards (sram_clock.tcl), which repairs its own nets the same way
 # before it balances them.
+#
+# Distances run along the route that a wire can take. The SRAMs obstruct
+# Metal1 to Metal4, and Metal5 runs east to west, so no vertical wire
+# crosses a strip: a net whose driver and load lie on either side of a
+# strip row is routed round it, through the spine or a corridor. Run 14's
+# routed tree had 25 pins over the bar at slow (worst 0.445 ns), all at the
+# end of such nets, 340 to 360 um apart on the placement estimate and about
+# 1,000 um routed (0.2 to 0.3 pF of wire); the estimate, which ignores the
+# strips, read them short. So every load farther along its route than
+# CLOCK_SPLIT_UM gets a CLOCK_LONG_CELL on the way: at the gap's mouth on
+# the load's side where the route goes round a strip, else halfway, moved
+# to the nearer corner of the route where halfway falls beside a strip.
+# Each net below then runs in one band or one gap, where the estimate
+# holds.
 
 namespace eval ::clock_slew {
   variable block [ord::get_db_block]
@@ -55,6 +69,152 @@ proc ::clock_slew::buffer {master net iterms x y {prefix clk_slew}} {
   [$buf findITerm X] connect $out
   $buf setLocation $x $y
   $buf setPlacementStatus PLACED
+}
+
+# Macro boxes in dbu, read once: {xMin yMin xMax yMax}
+proc ::clock_slew::macro_boxes {} {
+  variable block
+  variable boxes
+  if {![info exists boxes]} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[$inst isBlock]} {
+        set b [$inst getBBox]
+        lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# 1 if a vertical wire at X from Y1 to Y2 runs over a macro
+proc ::clock_slew::blocked {x y1 y2} {
+  set lo [expr {min($y1, $y2)}]
+  set hi [expr {max($y1, $y2)}]
+  foreach b [macro_boxes] {
+    lassign $b xa ya xb yb
+    if {$x > $xa && $x < $xb && $hi > $ya && $lo < $yb} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# 1 if (X, Y) lies on a macro or within MARGIN dbu of one (its halo, or
+# the spine beside the strips), where no cell can stand
+proc ::clock_slew::on_macro {x y margin} {
+  foreach b [macro_boxes] {
+    lassign $b xa ya xb yb
+    if {$x > $xa - $margin && $x < $xb + $margin && $y > $ya - $margin && $y < $yb + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The route from (X1, Y1) to (X2, Y2) as its corner points: an L whose
+# vertical leg is free, else round the macros through the nearest free
+# vertical line just beside a macro's edge
+proc ::clock_slew::path {x1 y1 x2 y2} {
+  variable dbu
+  if {![blocked $x2 $y1 $y2]} {
+    return [list $x1 $y1 $x2 $y1 $x2 $y2]
+  }
+  if {![blocked $x1 $y1 $y2]} {
+    return [list $x1 $y1 $x1 $y2 $x2 $y2]
+  }
+  set step [expr {2 * $dbu}]
+  set best ""
+  foreach b [macro_boxes] {
+    foreach gx [list [expr {[lindex $b 0] - $step}] [expr {[lindex $b 2] + $step}]] {
+      if {[blocked $gx $y1 $y2]} continue
+      set len [expr {abs($x1 - $gx) + abs($x2 - $gx)}]
+      if {$best eq "" || $len < $best_len} {
+        set best $gx
+        set best_len $len
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list $x1 $y1 $x2 $y1 $x2 $y2]
+  }
+  return [list $x1 $y1 $best $y1 $best $y2 $x2 $y2]
+}
+
+proc ::clock_slew::length {points} {
+  set len 0
+  for {set i 2} {$i < [llength $points]} {incr i 2} {
+    set len [expr {$len + abs([lindex $points $i] - [lindex $points [expr {$i - 2}]])
+                   + abs([lindex $points [expr {$i + 1}]] - [lindex $points [expr {$i - 1}]])}]
+  }
+  return $len
+}
+
+# Where a long route gets its buffer: the mouth of the gap on the load's
+# side where the route goes round a strip, else the mouth on the driver's
+# side, else halfway, moved to the route's first corner where halfway falls
+# on or beside a macro. A point less than NEAR dbu along the route from
+# either end gains nothing (a buffer legalised beside a mouth would get
+# another there in the next round), so the next candidate is taken, and
+# an empty list returned where none is left.
+proc ::clock_slew::split_point {points near} {
+  variable dbu
+  set total [length $points]
+  set margin [expr {20 * $dbu}]
+  set candidates {}
+  if {[llength $points] == 8} {
+    lappend candidates [lrange $points 4 5] [lrange $points 2 3]
+  }
+  set half [expr {$total / 2.0}]
+  set done 0.0
+  for {set i 2} {$i < [llength $points]} {incr i 2} {
+    lassign [lrange $points [expr {$i - 2}] [expr {$i + 1}]] xa ya xb yb
+    set seg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$done + $seg >= $half} {
+      set f [expr {$seg > 0 ? ($half - $done) / $seg : 0.0}]
+      set mid [list [expr {round($xa + $f * ($xb - $xa))}] [expr {round($ya + $f * ($yb - $ya))}]]
+      if {[on_macro {*}$mid $margin]} {
+        set mid [lrange $points 2 3]
+      }
+      lappend candidates $mid
+      break
+    }
+    set done [expr {$done + $seg}]
+  }
+  foreach c $candidates {
+    set from_driver [length [path {*}[lrange $points 0 1] {*}$c]]
+    set to_load [length [path {*}$c {*}[lrange $points end-1 end]]]
+    if {$from_driver >= $near && $to_load >= $near} {
+      return $c
+    }
+  }
+  return {}
+}
+
+# Groups of ITEMS ({key iterm x y ...}, in the order given) by place: the
+# first free item seeds a group of at most eight items within GROUP_DBU of
+# it. Returns {cx cy group} for each, at the group's centre.
+proc ::clock_slew::group_by_place {items group_dbu} {
+  set groups {}
+  while {[llength $items] > 0} {
+    lassign [lindex $items 0] key seed sx sy
+    set group {}
+    set rest {}
+    foreach item $items {
+      lassign $item key iterm x y
+      if {[llength $group] < 8 && abs($x - $sx) + abs($y - $sy) <= $group_dbu} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set n [llength $group]
+    set cx [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double($n))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 3}]] / double($n))}]
+    lappend groups [list $cx $cy $group]
+    set items $rest
+  }
+  return $groups
 }
 
 # Worst slew (ns) over the loads of NET, and the loads as {iterm x y}
@@ -89,6 +249,7 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer long_master 
   set group_dbu [expr {$group_um * $dbu}]
   set near_dbu [expr {$near_um * $dbu}]
   set long_dbu [expr {$::env(CLOCK_LONG_UM) * $dbu}]
+  set split_dbu [expr {$::env(CLOCK_SPLIT_UM) * $dbu}]
   set prefix [expr {$scope eq "sram" ? "sram_clk_slew" : "clk_slew"}]
   set nets {}
   foreach net [$block getNets] {
@@ -125,16 +286,43 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer long_master 
     lassign [::clock_slew::loads $net] worst loads
     set worst_all [expr {max($worst_all, $worst)}]
 
+    # Loads far along their route get a buffer on the way, grouped by
+    # where it goes (within CLOCK_GROUP_UM, at most eight a buffer)
+    set far 0
+    set split {}
+    foreach item $loads {
+      lassign $item iterm x y
+      set points [::clock_slew::path $dx $dy $x $y]
+      set len [::clock_slew::length $points]
+      set far [expr {max($far, $len)}]
+      if {$limit < 1e9 && $len > $split_dbu} {
+        set at [::clock_slew::split_point $points $near_dbu]
+        if {[llength $at] == 2} {
+          lappend split [list $iterm {*}$at $len]
+        }
+      }
+    }
+    if {[llength $split]} {
+      # {id iterm x y length}, farthest first, by id among equals
+      set split [lmap item $split {linsert $item 0 [[lindex $item 0] getId]}]
+      set split [lsort -real -decreasing -index 4 [lsort -integer -index 0 $split]]
+      set groups 0
+      foreach entry [::clock_slew::group_by_place $split $group_dbu] {
+        lassign $entry cx cy group
+        ::clock_slew::buffer $long_master $net [lmap item $group {lindex $item 1}] $cx $cy $prefix
+        incr groups
+      }
+      puts [format "clock_slew: %s (%s): %d loads, farthest %.0f um along its route, %d buffers on the way" \
+        [$net getName] $driver_name [llength $loads] [expr {double($far) / $dbu}] $groups]
+      incr added $groups
+      continue
+    }
+
     # Long nets get a strong driver
     # Run 13d's routed tree was slowest (0.807 ns at sign-off) on one-load
     # nets of 300 to 470 um behind the halfway buffers below, which the
     # router had detoured round the strips. The estimates read them under
     # 0.12 ns, so length rather than slew decides here.
-    set far 0
-    foreach item $loads {
-      lassign $item iterm x y
-      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
-    }
     if {$limit < 1e9 && $far > $long_dbu && $driver_name ne "port" && [string match "sg13g2_buf_*" $driver_name]
         && $driver_name ne [$long_master getName]} {
       [$driver getInst] swapMaster $long_master
@@ -155,23 +343,9 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer long_master 
     }
     set free [lsort -real -decreasing -index 0 [lsort -integer -index 4 $keyed]]
     set groups {}
-    while {[llength $free] > 0} {
-      lassign [lindex $free 0] d seed sx sy
-      set group {}
-      set rest {}
-      foreach item $free {
-        lassign $item d iterm x y
-        if {[llength $group] < 8 && abs($x - $sx) + abs($y - $sy) <= $group_dbu} {
-          lappend group $item
-        } else {
-          lappend rest $item
-        }
-      }
-      set n [llength $group]
-      set cx [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double($n))}]
-      set cy [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 3}]] / double($n))}]
+    foreach entry [::clock_slew::group_by_place $free $group_dbu] {
+      lassign $entry cx cy group
       lappend groups [list [expr {abs($cx - $dx) + abs($cy - $dy)}] $cx $cy $group]
-      set free $rest
     }
     set groups [lsort -real -index 0 $groups]
 
@@ -192,7 +366,11 @@ proc ::clock_slew::round {limit group_um near_um master gate_buffer long_master 
       if {[llength $group] > 1} {
         ::clock_slew::buffer $master $net $iterms $cx $cy $prefix
       } elseif {$d > $near_dbu} {
-        ::clock_slew::buffer $long_master $net $iterms [expr {($cx + $dx) / 2}] [expr {($cy + $dy) / 2}] $prefix
+        set at [::clock_slew::split_point [::clock_slew::path $dx $dy $cx $cy] $near_dbu]
+        if {[llength $at] != 2} {
+          set at [list [expr {($cx + $dx) / 2}] [expr {($cy + $dy) / 2}]]
+        }
+        ::clock_slew::buffer $long_master $net $iterms {*}$at $prefix
       } elseif {$driver_name eq $::env(CLOCK_GATE_CELL)} {
         # The clock gate has one drive strength, too weak for the 16 fF
         # input of the tree's root buffer below it

@@ -124,13 +124,14 @@ export CLOCK_GATE_CELL    = sg13g2_slgcp_1
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
 # After the tree, clock nets whose load slew at the slow corner is over
 # CLOCK_SLEW_NS on the fitted estimates get their loads grouped by place
-# under new buffers (flow/clock_slew.tcl). 0.12 ns leaves 30 ps under the
+# under new buffers (flow/clock_slew.tcl). 0.10 ns leaves 50 ps under the
 # specification's 150 ps for the difference between the estimates and the
-# routed extraction.
-export CLOCK_SLEW_NS      = 0.12
+# routed extraction: with 0.12, tree trial 15's global route read two pins
+# at 0.151 ns that the placement estimate had under the bar.
+export CLOCK_SLEW_NS      = 0.10
 export CLOCK_GROUP_UM     = 60
 export CLOCK_NEAR_UM      = 100
-export CLOCK_SLEW_ROUNDS  = 6
+export CLOCK_SLEW_ROUNDS  = 10
 export CLOCK_SLEW_CELL    = sg13g2_buf_8
 export CLOCK_SLEW_GATE_CELL = sg13g2_buf_4
 # Clock nets reaching farther than CLOCK_LONG_UM get a CLOCK_LONG_CELL
@@ -138,6 +139,11 @@ export CLOCK_SLEW_GATE_CELL = sg13g2_buf_4
 # behind a sg13g2_buf_8), and no clock net keeps more than
 # CLOCK_FANOUT_MAX loads, the Liberty limit.
 export CLOCK_LONG_UM      = 300
+# A clock load farther than CLOCK_SPLIT_UM along the route that its wire
+# can take (round the strips, which no vertical wire crosses) gets a
+# CLOCK_LONG_CELL on the way (flow/clock_slew.tcl; run 14: 25 tree pins
+# over the bar, all behind wires routed about 1,000 um round a strip row).
+export CLOCK_SPLIT_UM     = 400
 export CLOCK_LONG_CELL    = sg13g2_buf_16
 export CLOCK_FANOUT_MAX   = 8
 # Port registers (D from or Q to a data port matching CLOCK_PORT_PATTERN)

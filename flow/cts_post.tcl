@@ -4,6 +4,7 @@
 # arrival, then setup and hold repair at both corners (constraints document,
 # "Port budgets" and "SRAM clock branch").
 source [file join [file dirname [info script]] clock_slew.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 ::clock_slew::balance_ports
 source [file join [file dirname [info script]] sram_clock.tcl]
 
@@ -16,6 +17,10 @@ report_worst_slack -min
 
 if {![info exists ::env(XENG_CTS_REPAIR)] || $::env(XENG_CTS_REPAIR)} {
   repair_timing_helper
+  if {[::rebuffer_chains_strip 4]} {
+    repair_timing_helper
+    ::rebuffer_chains_strip 4
+  }
   set result [catch { detailed_placement } msg]
   if { $result != 0 } {
     error "Detailed placement failed after the tree's repair: $msg"
@@ -30,6 +35,10 @@ if {![info exists ::env(XENG_CTS_REPAIR)] || $::env(XENG_CTS_REPAIR)} {
   incr total [::sram_clock::retune $::env(SRAM_OFFSET_FINAL_NS)]
   if {$total > 0} {
     repair_timing_helper
+    if {[::rebuffer_chains_strip 4]} {
+      repair_timing_helper
+      ::rebuffer_chains_strip 4
+    }
     detailed_placement
   }
   check_placement -verbose

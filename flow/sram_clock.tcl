@@ -248,6 +248,17 @@ proc ::sram_clock::mean_offset {} {
   return [expr {[register_mean] - $sum / [llength $times]}]
 }
 
+# A cell of MASTER between the chain's last net and the trunk
+proc ::sram_clock::push {master} {
+  set a [$::sram_clock::trunk findITerm A]
+  set net [$a getNet]
+  lassign [$::sram_clock::trunk getLocation] x y
+  $a disconnect
+  lassign [add_buffer $master $net [um $x] [um $y]] cell cell_net
+  $a connect $cell_net
+  return $cell
+}
+
 proc ::sram_clock::retune {target} {
   variable block
   set removed 0
@@ -268,8 +279,26 @@ proc ::sram_clock::retune {target} {
     incr removed
     set offset [mean_offset]
   }
-  puts [format "sram_clock: retune removed %d chain cells, offset %.3f ns" $removed $offset]
-  return $removed
+
+  # A removed delay cell can take 0.2 to 0.4 ns at once (tree trial 15:
+  # 0.793 ns against 0.65), so buffers of about 0.1 ns go back in while
+  # the offset is over the target by more than 0.06 ns. The trunk is never
+  # left on a delay cell, whose output read 0.187 ns of slew at the trunk's
+  # input on trial 15's global route.
+  set added 0
+  while {$offset - $target > 0.06 && $added < 4} {
+    push sg13g2_buf_2
+    incr added
+    set offset [mean_offset]
+  }
+  set driver [[[$::sram_clock::trunk findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match "sg13g2_dlygate*" [[[$driver getInst] getMaster] getName]]} {
+    push sg13g2_buf_2
+    incr added
+    set offset [mean_offset]
+  }
+  puts [format "sram_clock: retune removed %d chain cells and added %d buffers, offset %.3f ns" $removed $added $offset]
+  return [expr {$removed + $added}]
 }
 
 ::sram_clock::build
