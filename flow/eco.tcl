@@ -96,7 +96,64 @@ repair_design -slew_margin 10 -cap_margin 10
 # It left nine SRAM address pins over the macro's 0.6 ns in run 13d's ECO,
 # each driven by a one-unit gate 50 um away, so those drivers go up one
 # drive strength at a time, up to three rounds.
+#
+# SRAM pins count as over from ECO_MACRO_MARGIN percent under their limit:
+# the ECO's own routing moves the nets that it touches and their
+# neighbours, and run 14's sign-off found an SRAM address pin at 0.6129 ns
+# that the ECO had read at 0.533 ns (10% under the macro's 0.5952 ns), and
+# an SRAM data output at 65.15 fF against 64 fF. The SRAM's limits are read
+# from its Liberty view at the slow corner.
+set macro_margin [expr {[info exists ::env(ECO_MACRO_MARGIN)] ? $::env(ECO_MACRO_MARGIN) : 20}]
+proc liberty_limit {attribute} {
+  set value ""
+  foreach lib $::env(SLOW_LIBS) {
+    if {![string match "*RM_IHPSG13*" [file tail $lib]]} continue
+    set f [open $lib]
+    foreach line [split [read $f] "\n"] {
+      if {[regexp "^\\s*${attribute}\\s*:\\s*\"?(\[0-9.eE+-\]+)\"?" $line -> v]} {
+        set value [expr {$value eq "" ? $v : min($value, $v)}]
+      }
+    }
+    close $f
+  }
+  if {$value eq ""} {
+    error "eco: no $attribute in the SRAM's slow Liberty view"
+  }
+  return $value
+}
+set sram_slew_limit [liberty_limit max_transition]
+set sram_cap_limit [liberty_limit max_capacitance]
+puts [format "eco: SRAM pins over %.4f ns slew or %.4f pF count as over (%d%% under the Liberty limits)" \
+        [expr {$sram_slew_limit * (100 - $macro_margin) / 100.0}] [expr {$sram_cap_limit * (100 - $macro_margin) / 100.0}] $macro_margin]
+
+# SRAM signal pins as {name iterm} (clock pins left out)
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend sram_pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $iterm]
+  }
+}
+
+# Total capacitance (pF) of the net at an output pin, at the slow corner
+proc net_cap {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return 0.0
+  }
+  sta::redirect_string_begin
+  report_net -corner slow -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s*([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> lo hi]} {
+    error "eco: no capacitance for [get_full_name $net]"
+  }
+  return [expr {$hi eq "" ? $lo : max($lo, $hi)}]
+}
+
 proc eco_violating_pins {} {
+  global sram_pins sram_slew_limit sram_cap_limit macro_margin
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -104,6 +161,21 @@ proc eco_violating_pins {} {
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
+    }
+  }
+  set slew_bar [expr {$sram_slew_limit * (100 - $macro_margin) / 100.0}]
+  set cap_bar [expr {$sram_cap_limit * (100 - $macro_margin) / 100.0}]
+  foreach item $sram_pins {
+    lassign $item name iterm
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    if {[$iterm isInputSignal]} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $slew_bar} {
+        lappend pins $name
+      }
+    } elseif {[$iterm isOutputSignal] && [net_cap $pin] > $cap_bar} {
+      lappend pins $name
     }
   }
   return [lsort -unique $pins]
@@ -148,9 +220,12 @@ puts "eco: $upsized drivers upsized for slew or capacitance"
 # Pins still over their limit whose driver has no larger size
 # An o21ai_1 drove an SRAM address pin at 0.622 ns in run 13d's sign-off,
 # and o21ai has no larger drive, so the pin gets its own buffer beside it
-# and the gate then drives only the buffer's input.
+# and the gate then drives only the buffer's input. An SRAM output pin
+# over its capacitance bar (the macro has one drive) gets a buffer beside
+# it that takes every load of its net.
 set buffered 0
 set over [eco_violating_pins]
+set dbu [$block getDbUnitsPerMicron]
 foreach name [lsort -unique $largest] {
   if {$name ni $over} continue
   set pin [get_pins -quiet $name]
@@ -158,7 +233,6 @@ foreach name [lsort -unique $largest] {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} continue
-  set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
@@ -166,17 +240,36 @@ foreach name [lsort -unique $largest] {
   incr buffered
 }
 puts "eco: $buffered pins buffered for slew"
+set cap_buffered 0
+foreach item $sram_pins {
+  lassign $item name iterm
+  if {$name ni $over || ![$iterm isOutputSignal]} continue
+  set pin [get_pins $name]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+  if {[llength $loads] == 0} continue
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_cap_buf_$cap_buffered -net_name eco_cap_net_$cap_buffered
+  puts [format "eco: buffer beside %s for its %d loads" $name [llength $loads]]
+  incr cap_buffered
+}
+puts "eco: $cap_buffered SRAM outputs buffered for capacitance"
 
-# Setup and hold in func at both corners
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-
-# Hold in shift
+# Hold in shift first, then setup and hold in func at both corners
+# Shift's hold repair reads only the shift SDC, so in run 14 it put a
+# 0.64 ns delay cell on rst_n for a removal margin at u_core_reset, and
+# func recovery from rst_n then missed by 0.020 ns at sign-off. With func's
+# setup repair after it, a hold buffer that costs func setup is seen and
+# mended, and func's hold repair keeps func's setup slack.
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.03 -verbose
 read_sdc $::env(ECO_FUNC_SDC)
 set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # Only new and resized cells move
 set locked {}
