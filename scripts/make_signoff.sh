@@ -101,6 +101,16 @@ if [ -n "$start" ]; then
   grep -q "^check-frozen-selftest: pass" "$out/check_frozen_selftest.log" || failed+=("check_frozen_selftest(no pass line)")
 fi
 
+# Nets whose wiring the ECO changed, against the routed base (a measure,
+# not a check); it must fail on a DEF cut short
+run eco_nets python3 scripts/eco_nets.py "$work/results/ihp-sg13g2/xeng/base/6_final.def" "$results/6_final.def"
+head -c 100000 "$results/6_final.def" > "$out/eco_nets_bad.def"
+if python3 scripts/eco_nets.py "$work/results/ihp-sg13g2/xeng/base/6_final.def" "$out/eco_nets_bad.def" > "$out/eco_nets_bad.log" 2>&1; then
+  echo "eco_nets read a DEF cut short"
+  failed+=("eco_nets_selftest")
+fi
+rm -f "$out/eco_nets_bad.def"
+
 # No TopMetal2 in the GDS; the check must also fail on a GDS that has it
 run topmetal2 klayout -b -r scripts/topmetal2_check.py -rd gds="$results/6_final.gds"
 if klayout -b -r scripts/topmetal2_check.py -rd make_bad="$out/topmetal2_bad.gds" > "$out/topmetal2_bad.log" 2>&1; then
