@@ -7,15 +7,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-source [file join [file dirname [info script]] rebuffer_chains.tcl]
+# Chains of rebuffer cells are not stripped here: remove_buffers on the
+# global-route database crashed in dbNet::mergeNet (tree trial 15c), so
+# they are stripped at the tree stage only (flow/cts_post.tcl).
 global_route -start_incremental
-::rebuffer_chains_strip 4
 repair_design_helper
 repair_timing_helper
-if {[::rebuffer_chains_strip 4]} {
-  repair_timing_helper
-  ::rebuffer_chains_strip 4
-}
 detailed_placement
 global_route -end_incremental
 
