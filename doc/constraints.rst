@@ -270,8 +270,11 @@ branch and moves the registers' mean, which took the offset from 0.443 ns
 at tuning to 0.205 ns at the end of the tree stage in run 13d, and routing
 took it lower again (0.002 to 0.093 ns at sign-off). After the repairs the
 chain is therefore shortened from the trunk's end, one cell at a time,
-until the offset is within 0.06 ns of ``SRAM_OFFSET_FINAL_NS`` (0.65 ns),
-which leaves room for the loss in routing. A delay cell removed can take
+until the offset is within 0.06 ns of ``SRAM_OFFSET_FINAL_NS`` (0.80 ns),
+which leaves room for the loss in routing: 0.17 ns from the tree stage to
+sign-off in run 14 (0.641 to 0.473 ns), and 0.23 ns from the tree stage to
+global route in run 15's first start (0.572 to 0.346 ns, with a target of
+0.65 ns then). A delay cell removed can take
 0.2 to 0.4 ns at once (tree trial 15: 0.793 ns), so ``sg13g2_buf_2``
 cells go back in, one at a time, while the offset is more than 0.06 ns
 over the target, and the trunk is never left on a delay cell: on trial

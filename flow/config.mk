@@ -161,8 +161,12 @@ export SRAM_OFFSET_NS     = 0.5
 export SRAM_SPREAD_NS     = 0.08
 # After the tree's repairs the chain is shortened until the offset is this
 # again; the routed branch lost 0.1 to 0.2 ns of offset against the tree
-# stage in run 13d (0.205 ns at the tree, 0.002 to 0.093 ns at sign-off)
-export SRAM_OFFSET_FINAL_NS = 0.65
+# stage in run 13d (0.205 ns at the tree, 0.002 to 0.093 ns at sign-off),
+# 0.17 ns in run 14 (0.641 to 0.473), and run 15's global route 0.23 ns
+# (0.572 to 0.346) with the SRAM trunk's wires down the spine. 0.80 puts
+# the sign-off offset in the 0.4 to 0.7 ns window for losses of 0.1 to
+# 0.3 ns.
+export SRAM_OFFSET_FINAL_NS = 0.80
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 200
 export SKIP_CTS_REPAIR_TIMING = 1
