@@ -54,6 +54,11 @@ CHECK_UTILISATION := 56
 REV_VARS := VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" FROZEN_DEF=$(FROZEN_DEF) \
   IO_CONSTRAINTS=$(CURDIR)/flow/frozen_floorplan.tcl MACRO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_macros.tcl \
   TAPCELL_TCL=$(CURDIR)/flow/frozen_rows.tcl PDN_TCL=$(CURDIR)/flow/frozen_pdn.tcl PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/frozen_pins.tcl
+# The revision's tree stage keeps run 14c's clock slew repair, without the
+# buffers on routes round the strips: at 57% utilisation its rows could
+# not take them (run 15: the tree stage's legalisation moved cells up to
+# 313 um after repair and left -6.73 ns, against -0.05 ns in run 14c)
+TREE_VARS := CLOCK_SPLIT_UM=100000 CLOCK_SLEW_NS=0.12
 endif
 
 .PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
@@ -67,7 +72,7 @@ common  = sed -n '1,/^\# synthesis$$/p' flow/config.mk
 
 define write_stamp
 	@mkdir -p $(STAMPS)
-	@{ $(common); $(call section,$(1)); cat $(2) $(REV_FILES) /dev/null; echo "LANES=$(LANES) $(REV_VARS)"; } | sha256sum > $@.new
+	@{ $(common); $(call section,$(1)); cat $(2) $(REV_FILES) /dev/null; echo "LANES=$(LANES) $(REV_VARS)"; $(if $(3),echo "$(3)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
@@ -100,7 +105,7 @@ $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,placement,$(STAMPS)/global_place flow/place_repair.tcl flow/tie_share.tcl)
 
 $(STAMPS)/tree: $(RESULTS)/3_place.odb FORCE
-	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_slew.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/rebuffer_chains.tcl constraints/xeng_flow.sdc)
+	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_slew.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/rebuffer_chains.tcl constraints/xeng_flow.sdc,$(TREE_VARS))
 
 $(STAMPS)/global_route: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl)
@@ -139,7 +144,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/tree
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) $(TREE_VARS) do-4_1_cts do-4_cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
 	$(ORFS) do-5_1_grt
