@@ -59,6 +59,16 @@ REV_VARS := VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" FROZEN_DEF=$(FROZEN_D
 # not take them (run 15: the tree stage's legalisation moved cells up to
 # 313 um after repair and left -6.73 ns, against -0.05 ns in run 14c)
 TREE_VARS := CLOCK_SPLIT_UM=100000 CLOCK_SLEW_NS=0.12
+# Its global placement caps the density that the routability loop may
+# raise: uncapped it ended at a target of 0.889 (base 0.795), and the tree
+# stage's legalisations then had no room (run 15). With the cap at 0.80
+# the tree stage ended at -0.17 ns, its last legalisation moving 6,860 um
+# of cells (blank placement trial 16).
+PLACE_VARS := GLOBAL_PLACEMENT_ARGS="-routability_max_density 0.80"
+# With that placement, global routing ended its 30 rounds with 38
+# overflows at the spine beside channel C2 (trial 16), which detailed
+# routing is left to clear
+ROUTE_VARS := GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 endif
 
 .PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
@@ -99,7 +109,7 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 endif
 
 $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_stamp,placement,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/anchors.tcl flow/anchors_release.tcl flow/wire_rc.tcl)
+	$(call write_stamp,placement,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/anchors.tcl flow/anchors_release.tcl flow/wire_rc.tcl,$(PLACE_VARS))
 
 $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,placement,$(STAMPS)/global_place flow/place_repair.tcl flow/tie_share.tcl)
@@ -108,7 +118,7 @@ $(STAMPS)/tree: $(RESULTS)/3_place.odb FORCE
 	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_slew.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/rebuffer_chains.tcl constraints/xeng_flow.sdc,$(TREE_VARS))
 
 $(STAMPS)/global_route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl)
+	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl,$(ROUTE_VARS))
 
 $(STAMPS)/detail_route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call write_stamp,routing,$(STAMPS)/global_route)
@@ -138,7 +148,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	cp constraints/xeng_flow.sdc $(RESULTS)/2_floorplan.sdc
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(ORFS) $(PLACE_VARS) do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -147,7 +158,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/tree
 	$(ORFS) $(TREE_VARS) do-4_1_cts do-4_cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
-	$(ORFS) do-5_1_grt
+	$(ORFS) $(ROUTE_VARS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(STAMPS)/detail_route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
