@@ -84,13 +84,24 @@ read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner typ $::env(ECO_SPEF_TYP)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
+# The mode SDC again, now that the parasitics stand: its port budgets count
+# from the registers' mean clock arrival (at_mean_arrival), which the first
+# read took from a tree without wires. Read so, the ECO of run 15 put the
+# rst_n path to u_regs/u_core_flag 0.3 ns earlier than sign-off did, and
+# left it at -0.307 ns (run 14: -0.020 ns).
+read_sdc $::env(ECO_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Slew, capacitance and fanout of signal nets
-repair_design -slew_margin 10 -cap_margin 10
+# Capacitance from 20% under the limits: run 15's sign-off found a
+# fanout buffer at 300.3 fF against 300 fF on a net that the ECO's routing
+# moved
+repair_design -slew_margin 10 -cap_margin 20
 
 # Drivers of pins that repair_design leaves over their limit
 # It left nine SRAM address pins over the macro's 0.6 ns in run 13d's ECO,
@@ -268,7 +279,7 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.03 -verbose
 read_sdc $::env(ECO_FUNC_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Only new and resized cells move
