@@ -336,7 +336,19 @@ else at the mouth on the driver's side, else halfway; a point less than
 beside a mouth is not followed by another there. Every clock net below
 then runs within one channel, band or gap, where the estimate holds. On
 run 14's placement this added 277 buffers to the register tree and 7 to
-the SRAM branch in four rounds (tree trial 15).
+the SRAM branch in four rounds (tree trial 15), and with the slew repair's
+bar at 0.10 ns (``CLOCK_SLEW_NS``) 355 and 7 (run 15).
+
+The blanking revision's tree stage keeps run 14c's slew repair (no split,
+``CLOCK_SLEW_NS`` 0.12, set by ``TREE_VARS`` in the Makefile). At 57% of
+the core less the macros, its rows could not take the split's buffers:
+in run 15 the legalisations after the tree stage's repairs moved cells up
+to 313 um and left -6.73 ns.
+
+After each timing repair of the tree stage, chains of four or more
+``rebuffer*`` cells in series are removed and repair runs once more
+(``flow/rebuffer_chains.tcl``): repair had strung 17 ``sg13g2_buf_1``
+cells on one side path in tree trial 15b, worth 2.8 ns of delay.
 
 Checks in the flow
 ==================

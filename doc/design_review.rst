@@ -216,7 +216,12 @@ and the changed plan, and who worked concrete cases through it.
        lower half and every region stays under 92% of its rows in 100 um
        bins; placement +0.01 ns, global route -0.28 ns after repair (run
        14c). The netlist is 57.1% of the core less the macros (run 14c,
-       ``make check-floorplan``).
+       ``make check-floorplan``). On the netlist that the corrected
+       frozen DEF gives (run 15), the tree stage's legalisations moved
+       cells up to 313 um and left -6.73 ns, and -3.57 ns with run 14c's
+       clock slew repair, after which global routing stopped with 804
+       overflows, so the revision has no routed layout: the finding stands
+       open.
    * - BR-6
      - With ``ON`` = 0 the base testbench's register and reset cases fail
        on the revision: 0x020 reads 0x2000 and stores writes, and the

@@ -428,6 +428,16 @@ x = 79, y = 273 um) with every region under 92% of its rows in 100 um bins;
 its tree stage then ended at -0.05 ns and global routing converged (run
 14c).
 
+On the corrected floorplan (run 15) the global placer's routability loop
+raised the revision's target density to 0.889 (base 0.795), and the tree
+stage's legalisations found no room for the tree's and the repairs'
+buffers: cells moved up to 313 um, and global routing stopped at 804
+overflows. The revision's global placement therefore caps that density at
+0.80 (``PLACE_VARS`` in the Makefile), which took the tree stage to
+-0.17 ns, and its global routing may end with congestion (``ROUTE_VARS``):
+38 overflows at the spine beside channel C2 are left to detailed routing
+(blank trial 16, run 16).
+
 ``make check-frozen`` compares the revision's final database with the
 base's: every SRAM's master, place, orientation and status, and every
 special wire and supply pin shape of VDD and VSS, as sorted lists

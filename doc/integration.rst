@@ -62,9 +62,10 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` on run 14's final database (flow variant
-``eco``) with the sign-off SPEF of each corner, in functional mode, and are
-the latencies that the Liberty views carry (see Views).
+They come from ``make views`` on run 15's final database (flow variant
+``eco``, first ECO round) with the sign-off SPEF of each corner, in
+functional mode, and are the latencies that the Liberty views carry (see
+Views).
 
 .. list-table::
    :header-rows: 1
@@ -74,16 +75,16 @@ the latencies that the Liberty views carry (see Views).
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.434
-     - 1.561
-     - 1.086
+     - 2.403
+     - 1.538
+     - 1.070
    * - ``pclk``
-     - 0.896
-     - 0.574
-     - 0.401
+     - 0.955
+     - 0.611
+     - 0.424
 
-The same measure with the functional SDC as it stands reads 2.488 ns for
-``clk`` at slow (run 14's clock report), because that SDC drives the port
+The same measure with the functional SDC as it stands reads 2.494 ns for
+``clk`` at slow (run 15's clock report), because that SDC drives the port
 from an ``sg13g2_buf_4``.
 The chip's own driver takes that place.
 
@@ -232,18 +233,20 @@ delays, the port timing and the power of the revision's own views, about
 4% more cell area in the upper west corridor, and its own scan chains (the
 same eight ports, 663 or 664 ``clk`` flops in chains 0 to 6 and 59 ``pclk``
 flops in chain 7, run 14a).
-``make REV=blank views`` writes its views under ``build/flow-blank/views/``.
+``make REV=blank views`` writes its views under ``build/flow-blank/views/``
+once the revision has a routed layout, which it does not yet have (README,
+"Open items").
 
 Not signed off
 ==============
 
 The release table in the README lists every target with its result and
-every open item with its cause. At release 1.0 the base misses three bars
-by small margins, all on nets that the ECO rerouted: the ``rst_n`` path to
-the core-reset flag's synchroniser by 0.020 ns at slow, one SRAM address
-pin's input slew by 0.018 ns and one SRAM output's load by 1.15 fF (run
-14). The first is met if the chip delivers ``rst_n`` at least 0.02 ns
-inside its 3.75 ns budget. The blanking
-revision has no signed-off layout and no views. The TopMetal2 landing
-above is an assumption, and current density in the grid is not judged by
-sign-off.
+every open item with its cause. In run 15 (first ECO round) the base
+misses three bars, all read with slack by the ECO and missed on sign-off's
+extraction of its layout: the ``rst_n`` path to the core-reset flag's
+synchroniser (``u_regs/u_core_flag``) by 0.307 ns at slow, one SRAM enable
+(``u_acc_s0_l2`` ``A_MEN``) by 0.050 ns at slow, and one fanout buffer's
+load by 0.3 fF. The first is met if the chip delivers ``rst_n`` at least
+0.31 ns inside its 3.75 ns budget. The blanking revision has no routed
+layout and no views. The TopMetal2 landing above is an assumption, and
+current density in the grid is not judged by sign-off.

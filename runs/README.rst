@@ -219,3 +219,31 @@ has its record beside this file.
      -
      -
      -
+   * - 15 base, clock routes round the strips, SRAM margins in the ECO
+     - 2
+     - whole sign-off of the first ECO round: SIGNOFF FAIL (slack,
+       electrical); clock report passes at every corner
+     - -0.307 (``rst_n`` recovery); -0.050 on ``clk`` paths
+     - -0.614 (recovery), -0.060 (setup)
+     - +0.027
+     - 0
+     - 0
+     - 40,551 cells, 667,799 um^2
+   * - 15 blanking revision, split clock buffers, then run 14c's slew repair
+     - 2
+     - tree stage; global route stopped (``GRT-0116``)
+     - -6.73, then -3.57 (tree stage)
+     - -178.75, then -108.11
+     - +0.05
+     - 804
+     - not routed
+     -
+   * - 16 blanking revision, placement density capped at 0.80 (trial)
+     - 2
+     - tree stage and global route (38 overflows, left to routing)
+     - -0.17 (tree stage)
+     - -0.67
+     - +0.05
+     - 38
+     - running
+     -
