@@ -66,8 +66,9 @@ TREE_VARS := CLOCK_SPLIT_UM=100000 CLOCK_SLEW_NS=0.12
 # of cells (blank placement trial 16).
 PLACE_VARS := GLOBAL_PLACEMENT_ARGS="-routability_max_density 0.80"
 # With that placement, global routing ended its 30 rounds with 38
-# overflows at the spine beside channel C2 (trial 16), which detailed
-# routing is left to clear
+# overflows at the spine beside channel C2 (trial 16), which are let
+# through; the incremental route after the repair still stops on them
+# (run 16, GRT-0232)
 ROUTE_VARS := GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 endif
 

@@ -435,8 +435,10 @@ buffers: cells moved up to 313 um, and global routing stopped at 804
 overflows. The revision's global placement therefore caps that density at
 0.80 (``PLACE_VARS`` in the Makefile), which took the tree stage to
 -0.17 ns, and its global routing may end with congestion (``ROUTE_VARS``):
-38 overflows at the spine beside channel C2 are left to detailed routing
-(blank trial 16, run 16).
+38 overflows at the spine beside channel C2 are let through (blank trial
+16). In run 16 the incremental global route after the repair then stopped
+on the same congestion (``GRT-0232``), so the revision has no routed
+layout yet.
 
 ``make check-frozen`` compares the revision's final database with the
 base's: every SRAM's master, place, orientation and status, and every

@@ -334,4 +334,16 @@ and Metal3. Commit 8ff4c41 gives the revision the density cap
 detailed routing to clear (``ROUTE_VARS``). Run 16 took trial 16's
 databases into the release clone (placement and tree stage, whose stamps
 the new commit's recipes rewrote first) and went on from global routing
-with ``make REV=blank THREADS=12 gds``.
+with ``make REV=blank THREADS=12 gds``. Its first global route ended with
+the same 38 overflows and went on, but the repair after it moved cells up
+to 179 um (19,092 um in all), and the incremental global route that
+follows the repair, which takes no ``-allow_congestion``, stopped::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the revision has no routed layout at release. Five placements have now
+been tried (runs 14, 14b, 14c, 15 and 16); the density cap is the one that
+brought the tree stage near zero, and the routing congestion that remains
+sits at the spine beside channel C2, where the revision's extra cells
+and the base's SRAM wiring meet.

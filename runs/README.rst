@@ -238,12 +238,13 @@ has its record beside this file.
      - 804
      - not routed
      -
-   * - 16 blanking revision, placement density capped at 0.80 (trial)
+   * - 16 blanking revision, placement density capped at 0.80
      - 2
-     - tree stage and global route (38 overflows, left to routing)
+     - global route: 38 overflows let through, then the incremental
+       route after repair stopped (``GRT-0232``)
      - -0.17 (tree stage)
      - -0.67
      - +0.05
      - 38
-     - running
+     - not routed
      -
