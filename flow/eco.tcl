@@ -268,6 +268,39 @@ foreach item $sram_pins {
 }
 puts "eco: $cap_buffered SRAM outputs buffered for capacitance"
 
+# Recovery at asynchronous resets
+# repair_timing repairs setup at data pins and left the recovery check
+# alone: run 15b's sign-off still found rst_n to u_regs/u_core_flag at
+# -0.307 ns, with the SDC read after the parasitics, behind two
+# sg13g2_buf_1 cells (118 fF and 0.75 ns of slew at the second). Every
+# buffer between a reset pin with less than 0.1 ns of recovery slack and
+# the pin's source goes up to sg13g2_buf_8. This comes before the hold
+# repairs, which then see the faster reset paths' removal checks.
+set reset_upsized 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} continue
+  set pin [get_pins -quiet "[$inst getName]/RESET_B"]
+  if {[llength $pin] != 1} continue
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack >= 0.1} continue
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} break
+    if {$size < 8} {
+      replace_cell [$cell getName] sg13g2_buf_8
+      puts [format "eco: %s %s to sg13g2_buf_8 for %s/RESET_B at %.3f ns" [$cell getName] $master [$inst getName] $slack]
+      incr reset_upsized
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+puts "eco: $reset_upsized buffers upsized on reset paths"
+
 # Hold in shift first, then setup and hold in func at both corners
 # Shift's hold repair reads only the shift SDC, so in run 14 it put a
 # 0.64 ns delay cell on rst_n for a removal margin at u_core_reset, and
