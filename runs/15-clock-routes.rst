@@ -276,6 +276,47 @@ net was moved by the ECO's routing. Commit 1695ff6 reads the SDC again once
 the SPEF stands, repairs capacitance from 20% under the limits and setup to
 0.1 ns; it reruns the ECO on the same routed base as run 15b.
 
+Second and third ECO rounds (runs 15b, 15c)
+-------------------------------------------
+
+Run 15b reran the ECO stage alone at commit 1695ff6 in the same clone, on
+the same routed base (``make REV=base THREADS=6 gds``, then
+``scripts/make_signoff.sh`` and ``make views``)::
+
+   eco: 25 drivers upsized for slew or capacitance
+   eco: 11 pins buffered for slew
+   eco: 14 SRAM outputs buffered for capacitance
+   worst slack max 0.02
+   worst slack min 0.05
+   eco_nets: base 40687 nets (339 without wiring), ECO 40753; added 66, removed 0, rerouted 905 of 40687 kept
+
+Its sign-off met the SRAM enable and the fanout buffer's load, and every
+item but one::
+
+   PASS  electrical   19 of 19 items passed, 296 s
+   FAIL  slack        41 of 42 items passed, 301 s
+           fail recovery/func/slow_1p08V_125C: -0.3071 ns (at least 0), rst_n to u_regs/u_core_flag/stage1$_DFF_PN0_/RESET_B; 2 of 4267 endpoints miss, by 0.6133 ns in all
+   PASS  drc          3 of 3 items passed, 2154 s
+   SIGNOFF FAIL xeng (not signed off): 29 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels
+
+Hold +0.027 ns (fast), power 75.2 mW, IR 0.152% (1.82 mV), 40,577 placed
+cells, 668,082 um^2. A session on run 15b's database with sign-off's slow
+SPEF and the func SDC read after it gives the same -0.31 ns at
+``u_regs/u_core_flag/stage1``, with one corner loaded or three, so the
+ECO now saw the path; but ``repair_timing`` repairs setup at data pins
+and left the recovery check alone. The path runs from the port through
+``input2644`` and ``place18631``, both ``sg13g2_buf_1``, the second at
+118 fF and 0.75 ns of slew. Commit 025b22e upsizes every buffer between a
+reset pin with under 0.1 ns of recovery slack and its source to
+``sg13g2_buf_8``, ahead of the hold repairs. Run 15c reran the ECO stage
+with it in a second clone of the same build folder (12 threads)::
+
+   eco: place18631 sg13g2_buf_1 to sg13g2_buf_8 for u_regs/u_core_flag/stage1$_DFF_PN0_/RESET_B at -0.306 ns
+   eco: input2644 sg13g2_buf_1 to sg13g2_buf_8 for u_regs/u_core_flag/stage1$_DFF_PN0_/RESET_B at -0.306 ns
+   eco: 2 buffers upsized on reset paths
+   worst slack max 0.02
+   worst slack min 0.05
+
 Blanking revision
 =================
 

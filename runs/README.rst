@@ -229,6 +229,15 @@ has its record beside this file.
      - 0
      - 0
      - 40,551 cells, 667,799 um^2
+   * - 15b base, ECO again with the SDC read after the parasitics
+     - 2
+     - whole sign-off: SIGNOFF FAIL (slack: ``rst_n`` recovery only)
+     - -0.307 (recovery); ``clk`` paths met
+     - -0.613 (recovery)
+     - +0.027
+     - 0
+     - 0
+     - 40,577 cells, 668,082 um^2
    * - 15 blanking revision, split clock buffers, then run 14c's slew repair
      - 2
      - tree stage; global route stopped (``GRT-0116``)
