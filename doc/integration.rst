@@ -241,9 +241,6 @@ Not signed off
 ==============
 
 The release table in the README lists every target with its result and
-every open item with its cause. In run 15b the base misses one bar: the
-``rst_n`` path to the core-reset flag's synchroniser
-(``u_regs/u_core_flag``) by 0.307 ns at slow. It is met if the chip
-delivers ``rst_n`` at least 0.31 ns inside its 3.75 ns budget. The blanking revision has no routed
+every open item with its cause. The base is signed off (run 15c). The blanking revision has no routed
 layout and no views. The TopMetal2 landing above is an assumption, and
 current density in the grid is not judged by sign-off.

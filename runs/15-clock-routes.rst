@@ -317,6 +317,28 @@ with it in a second clone of the same build folder (12 threads)::
    worst slack max 0.02
    worst slack min 0.05
 
+Its sign-off first ran with the base's three pending rows of run 15
+still in the clone's ``signoff/pending``, and found nothing failing under
+any of them::
+
+   fail pending/recovery/*: nothing fails under the pending row xeng:slack:recovery/*: remove the row
+   fail pending/setup/*: nothing fails under the pending row xeng:slack:setup/*: remove the row
+   fail pending/capacitance/*: nothing fails under the pending row xeng:electrical:capacitance/*: remove the row
+
+With the rows removed (fc1bac8), ``RECORD=1 scripts/make_signoff.sh
+build/flow-lanes2 14 signoff/xeng.toml`` in the second clone gave::
+
+   PASS  electrical   19 of 19 items passed, 139 s
+   PASS  slack        42 of 42 items passed, 145 s
+   PASS  clocks       16 of 16 items passed, 265 s
+   PASS  drc          3 of 3 items passed, 1969 s
+   SIGNOFF PASS xeng: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+Setup +0.108 ns at slow, hold +0.027 ns at fast, power
+75.2 mW, IR 0.152% (1.82 mV), 40,577 placed cells,
+668,115 um^2. The project's own checks on the same database:
+scan shift, four-state, area, the clock report at three corners in both modes (slow: no pin over 150 ps, SRAM offset 0.662 ns, spread 0.027 ns), the weakened-buffer test, TopMetal2 and the ECO net count (910 rerouted, 66 added) with their failing copies all pass, and make_signoff.sh ends with 'make signoff: xeng pass'; the hand-off views were not rebuilt from this database. ``runs/signoff.csv`` was renewed from this run.
+
 Blanking revision
 =================
 

@@ -238,6 +238,15 @@ has its record beside this file.
      - 0
      - 0
      - 40,577 cells, 668,082 um^2
+   * - 15c base, reset-path buffers upsized in the ECO
+     - 2
+     - whole sign-off: SIGNOFF PASS
+     - +0.108
+     -
+     - +0.027
+     - 0
+     - 0
+     - 40,577 cells, 668,115 um^2
    * - 15 blanking revision, split clock buffers, then run 14c's slew repair
      - 2
      - tree stage; global route stopped (``GRT-0116``)

@@ -1,17 +1,17 @@
 name,figure,value
 xeng,bench_latency_cycles,155
 xeng,bench_snapshot_cycles,128
-xeng,cell_area_um2,667799
+xeng,cell_area_um2,668115
 xeng,core_area_um2,2.0113e+06
 xeng,die_area_um2,2.08495e+06
 xeng,die_aspect_ratio,1.59992
 xeng,excepted_endpoints,165
 xeng,exceptions,13
-xeng,hold_slack_ns,0.027121
+xeng,hold_slack_ns,0.027193
 xeng,max_delays_ns,39.5
 xeng,period_ns,7.5
-xeng,power_mw,75.1737
-xeng,setup_slack_ns,-0.307469
+xeng,power_mw,75.1828
+xeng,setup_slack_ns,0.10809
 xeng,synth_cells,33781
 xeng,timed_endpoints,26578
-xeng,wire_length_um,2.57086e+06
+xeng,wire_length_um,2.57091e+06
