@@ -62,9 +62,10 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` on run 15's final database (flow variant
-``eco``, first ECO round) with the sign-off SPEF of each corner, in
-functional mode, and are the latencies that the Liberty views carry (see
+They come from ``make views`` on run 15c's final database (flow variant
+``eco``, the signed-off layout; run 15's first ECO round gave the same
+figures, since the ECO leaves the tree alone) with the sign-off SPEF of
+each corner, in functional mode, and are the latencies that the Liberty views carry (see
 Views).
 
 .. list-table::

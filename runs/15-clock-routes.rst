@@ -337,7 +337,7 @@ build/flow-lanes2 14 signoff/xeng.toml`` in the second clone gave::
 Setup +0.108 ns at slow, hold +0.027 ns at fast, power
 75.2 mW, IR 0.152% (1.82 mV), 40,577 placed cells,
 668,115 um^2. The project's own checks on the same database:
-scan shift, four-state, area, the clock report at three corners in both modes (slow: no pin over 150 ps, SRAM offset 0.662 ns, spread 0.027 ns), the weakened-buffer test, TopMetal2 and the ECO net count (910 rerouted, 66 added) with their failing copies all pass, and make_signoff.sh ends with 'make signoff: xeng pass'; the hand-off views were not rebuilt from this database. ``runs/signoff.csv`` was renewed from this run.
+scan shift, four-state, area, the clock report at three corners in both modes (slow: no pin over 150 ps, SRAM offset 0.662 ns, spread 0.027 ns), the weakened-buffer test, TopMetal2 and the ECO net count (910 rerouted, 66 added) with their failing copies all pass, and make_signoff.sh ends with 'make signoff: xeng pass'. ``make views`` on this database then passed its check, with the same insertion delays as run 15's first round (``clk`` 2.403, 1.538 and 1.070 ns at slow, typical and fast). ``runs/signoff.csv`` was renewed from this run.
 
 Blanking revision
 =================
