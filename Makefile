@@ -12,7 +12,8 @@ DESIGN_JSON := build/blank/design.json
 SIGNOFF_TOML := signoff/xeng-blank.toml
 BASE_WORK := $(CURDIR)/build/flow-lanes$(LANES)
 FROZEN_DEF := $(WORK)/frozen/floorplan.def
-REV_FILES := flow/frozen_def.tcl flow/frozen_floorplan.tcl flow/frozen_macros.tcl flow/frozen_rows.tcl flow/frozen_pdn.tcl flow/frozen_pins.tcl
+REV_FILES := flow/frozen_def.tcl flow/frozen_floorplan.tcl flow/frozen_macros.tcl flow/frozen_rows.tcl flow/frozen_pdn.tcl flow/frozen_pins.tcl \
+  flow/spine_mouths.tcl flow/spine_mouths_release.tcl flow/grt_pre_blank.tcl
 else
 WORK := $(CURDIR)/build/flow-lanes$(LANES)
 DESIGN_JSON := design.json
@@ -64,12 +65,17 @@ TREE_VARS := CLOCK_SPLIT_UM=100000 CLOCK_SLEW_NS=0.12
 # stage's legalisations then had no room (run 15). With the cap at 0.80
 # the tree stage ended at -0.17 ns, its last legalisation moving 6,860 um
 # of cells (blank placement trial 16).
-PLACE_VARS := GLOBAL_PLACEMENT_ARGS="-routability_max_density 0.80"
 # With that placement, global routing ended its 30 rounds with 38
-# overflows at the spine beside channel C2 (trial 16), which are let
-# through; the incremental route after the repair still stops on them
-# (run 16, GRT-0232)
-ROUTE_VARS := GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+# overflows, horizontal, in both channels just west of the spine (trial
+# 16), and the incremental route after the repair stopped on them (run 16,
+# GRT-0232). The global placement therefore holds cells out of the
+# channels for 80 um either side of the spine (flow/spine_mouths.tcl),
+# which left 3 overflows (trial 17), and global routing holds back less
+# of Metal3 (flow/grt_pre_blank.tcl).
+PLACE_VARS := GLOBAL_PLACEMENT_ARGS="-routability_max_density 0.80" \
+  PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/spine_mouths.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/spine_mouths_release.tcl \
+  SPINE_MOUTH_UM=80 SPINE_MOUTH_DENSITY=0
+ROUTE_VARS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre_blank.tcl
 endif
 
 .PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
