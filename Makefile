@@ -75,7 +75,12 @@ TREE_VARS := CLOCK_SPLIT_UM=100000 CLOCK_SLEW_NS=0.12
 PLACE_VARS := GLOBAL_PLACEMENT_ARGS="-routability_max_density 0.80" \
   PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/spine_mouths.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/spine_mouths_release.tcl \
   SPINE_MOUTH_UM=80 SPINE_MOUTH_DENSITY=0
-ROUTE_VARS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre_blank.tcl
+# After the repair at global route, the incremental route still stopped on
+# 13 edges one track over at the same place (trial 17g, GRT-0232), so the
+# revision's global routes may end with overflow (flow/grt_blank.tcl).
+ROUTE_VARS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_blank.tcl \
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+ROUTE_FILES := flow/grt_blank.tcl
 endif
 
 .PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
@@ -125,7 +130,7 @@ $(STAMPS)/tree: $(RESULTS)/3_place.odb FORCE
 	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_slew.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/rebuffer_chains.tcl constraints/xeng_flow.sdc,$(TREE_VARS))
 
 $(STAMPS)/global_route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl,$(ROUTE_VARS))
+	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl $(ROUTE_FILES),$(ROUTE_VARS))
 
 $(STAMPS)/detail_route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call write_stamp,routing,$(STAMPS)/global_route)

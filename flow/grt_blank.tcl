@@ -1,0 +1,17 @@
+# Global routing hook of the blanking revision
+source [file join [file dirname [info script]] grt_pre_blank.tcl]
+
+# The incremental routes after the repairs may end with overflow, and
+# detailed routing clears it. After repair at global route, trial 17g's
+# incremental route ran 50 rounds in 45 minutes and stopped (GRT-0232) on
+# 13 edges one track over, all at x = 850 to 871 um in the channels. The
+# stock script gives those routes no -allow_congestion, so it is added here.
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion -congestion_iterations 10
+    }
+    uplevel 1 [list ::grt_global_route {*}$args]
+  }
+}
