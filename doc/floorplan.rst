@@ -434,11 +434,33 @@ stage's legalisations found no room for the tree's and the repairs'
 buffers: cells moved up to 313 um, and global routing stopped at 804
 overflows. The revision's global placement therefore caps that density at
 0.80 (``PLACE_VARS`` in the Makefile), which took the tree stage to
--0.17 ns, and its global routing may end with congestion (``ROUTE_VARS``):
-38 overflows at the spine beside channel C2 are let through (blank trial
-16). In run 16 the incremental global route after the repair then stopped
-on the same congestion (``GRT-0232``), so the revision has no routed
-layout yet.
+-0.17 ns (blank trial 16). Its global routing then ended with 38
+overflows, all horizontal and all in the channels just west of the spine
+(x = 820 to 893 um), and in run 16 the incremental route after the repair
+stopped on them (``GRT-0232``).
+
+The lanes' buses run along the channels to SRAM pins spread over both
+strips and leave through the spine to the top band, so every channel's
+horizontal tracks are busiest at the spine. The revision's extra 43,000
+um^2 of cells stand in the west corridor, but they push other logic into
+the channels, so that after the tree stage channel C1's rows are about 12 points
+fuller than the base's. Its global placement therefore holds every cell out of the channel
+rows for 80 um either side of the spine (soft blockages that only the
+global placer sees, ``flow/spine_mouths.tcl``), and its global routing
+keeps back 20% of Metal3 in place of 30% (``flow/grt_pre_blank.tcl``),
+since the mouths then hold few cells whose pins need it. With both, trial 17g routed
+with 0 overflow. The repair at global route still brought back 13 edges
+one track over at x = 850 to 871 um, on which the incremental route
+stopped after 50 rounds, so the revision's global routes may end with
+overflow and leave it to detailed routing (``flow/grt_blank.tcl``).
+
+These settings did not carry over to run 17's placement of the same
+netlist, whose global routing ended with 1,506 overflows, most over the
+west strips. The nets that its congestion report names most often are
+the input stream's: both revisions put
+the ingress in the lower west corridor (centroid at y = 203 um in run 17,
+281 um in the base), some 700 um below the stream's pins, and the revision's
+fuller corridor could not carry the 64 wires.
 
 ``make check-frozen`` compares the revision's final database with the
 base's: every SRAM's master, place, orientation and status, and every

@@ -62,9 +62,9 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` on run 15c's final database (flow variant
-``eco``, the signed-off layout; run 15's first ECO round gave the same
-figures, since the ECO leaves the tree alone) with the sign-off SPEF of
+They come from ``make views`` in run 17's ``make signoff`` from a clean
+checkout, on its final database (flow variant ``eco``, the signed-off
+layout; runs 15 and 15c gave the same figures) with the sign-off SPEF of
 each corner, in functional mode, and are the latencies that the Liberty views carry (see
 Views).
 
@@ -242,6 +242,7 @@ Not signed off
 ==============
 
 The release table in the README lists every target with its result and
-every open item with its cause. The base is signed off (run 15c). The blanking revision has no routed
-layout and no views. The TopMetal2 landing above is an assumption, and
+every open item with its cause. The base is signed off from a clean
+checkout (run 17). The blanking revision has no routed layout and no
+views. The TopMetal2 landing above is an assumption, and
 current density in the grid is not judged by sign-off.

@@ -3,8 +3,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run 14, base); ``signoff run signoff/xeng.toml --record`` writes it, and the
-sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
+(run 17, base, equal to run 15c's); ``signoff run signoff/xeng.toml --record``
+writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
 
@@ -264,5 +264,24 @@ has its record beside this file.
      - -0.67
      - +0.05
      - 38
+     - not routed
+     -
+   * - 17 base, ``make signoff`` from a clean checkout of 1e6fc2f
+     - 2
+     - whole sign-off: SIGNOFF PASS, every project check passes, views
+     - +0.108
+     -
+     - +0.027
+     - 0
+     - 0
+     - 40,577 cells, 668,115 um^2 (run 15c's figures)
+   * - 17 blanking revision, spine mouths held free, Metal3 cut 0.2
+     - 2
+     - global route with 1,506 overflows let through; stopped before
+       detailed routing
+     - -0.35 (tree stage); +0.021 at the 0.2 margin after repair
+     - -2.21 (tree stage)
+     - -0.075
+     - 1,506
      - not routed
      -
