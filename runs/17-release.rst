@@ -199,11 +199,24 @@ The repair at global route then reached +0.021 ns at its margin (9
 endpoints short of it) and left one hold miss of -0.075 ns at
 ``u_row_fft/held_y[46]``.
 
+Trial 18 held the ingress's 191 registers and clock gates near the
+stream's pins (an extra anchor group over x = 20 to 175 um, y = 800 to
+1,120 um, in a scratch copy of ``flow/anchors.tcl``), with the committed
+settings otherwise, from run 17's floorplan on four threads. The corner
+then had no room: the tree stage's last legalisation moved cells up to
+422 um and ended at -4.06 ns (TNS -234.50 ns), and global routing stood
+at 2,422 overflows after 20 rounds (run 17: 303), now in the top-west
+corner, where the nets named most often were again the stream's
+(``s_axis_tdata``) and the APB read data. It was stopped there. Moving
+the ingress up only moves the congestion to the corner, so the west
+corridor needs less logic, not a better place for the ingress.
+
 The revision's flow was started again from global routing in the same
 clone, on six threads after the base's sign-off, to see whether detailed
 routing clears that overflow. Its global routing reproduced the same
-1,506 overflows; detailed routing had not finished when this record was
-written.
+1,506 overflows, and two hours after its start it was still in the incremental
+routes after the repair, so detailed routing had not started when this
+record was written.
 
 What was not run
 ----------------
