@@ -103,8 +103,16 @@ ROUTE_VARS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_blank.tcl \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose" \
   SKIP_ANTENNA_REPAIR=1 SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=
 ROUTE_FILES := flow/grt_blank.tcl
-# The ECO's incremental routes take the same settings (flow/eco.tcl)
-ECO_VARS := ECO_GRT_TCL=$(CURDIR)/flow/grt_blank.tcl
+# The ECO's incremental routes take the same settings (flow/eco.tcl), and
+# its revision steps are on: repeaters where a clock pin is over 0.14 ns
+# (the clock report's bar is 0.150 ns; run 19: 10 pins, worst 0.279 ns),
+# the SRAM branch delayed where its offset is over 0.68 ns (bar 0.7 ns;
+# run 19: 0.707 ns), weak drivers of long nets on paths under 0.3 ns mended
+# before the setup repair (run 19: -0.153 ns behind an sg13g2_xnor2_1
+# into 72 fF), and reset pins taken off hold delay cells (run 19: -0.572 ns
+# at u_regs/u_core_flag behind a 0.80 ns delay cell on rst_n)
+ECO_VARS := ECO_GRT_TCL=$(CURDIR)/flow/grt_blank.tcl ECO_CLOCK_SLEW=0.14 ECO_SRAM_OFFSET_MAX=0.68 \
+  ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1
 ECO_FILES := flow/grt_blank.tcl flow/grt_pre_blank.tcl
 endif
 

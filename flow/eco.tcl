@@ -14,6 +14,11 @@
 #   ECO_FUNC_SDC, ECO_SHIFT_SDC
 #   SLOW_LIBS, TYP_LIBS, FAST_LIBS, DONT_USE_CELLS, FILL_CELLS, ECO_DRC_REPORT
 #   ECO_TRIAL                 1: stop before detailed routing, write nothing
+# Steps that a revision switches on (the base sets none):
+#   ECO_CLOCK_SLEW            ns: clock pins over it get a repeater
+#   ECO_SRAM_OFFSET_MAX       ns: SRAM clock branch delayed while over it
+#   ECO_WEAK_SLACK            ns: weak drivers of long nets on paths under it
+#   ECO_RESET_SPLIT           1: reset pins moved off hold delay cells
 
 foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_TYP ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC TYP_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -103,11 +108,262 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+
 # Slew, capacitance and fanout of signal nets
 # Capacitance from 20% under the limits: run 15's sign-off found a
 # fanout buffer at 300.3 fF against 300 fF on a net that the ECO's routing
 # moved
 repair_design -slew_margin 10 -cap_margin 20
+
+# Shared by the steps below
+set dbu [$block getDbUnitsPerMicron]
+proc eco_env {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+# Whether a point (dbu) lies on a macro or within 5 um of one
+proc eco_on_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - 5000 && $x <= [$box xMax] + 5000 && $y >= [$box yMin] - 5000 && $y <= [$box yMax] + 5000} {
+      return 1
+    }
+  }
+  return 0
+}
+# Where a repeater goes between a driver at (x0, y0) and its far loads
+# around (x1, y1), in dbu: the point nearest halfway along either L-shaped
+# route between them (35 to 65% of its length) that lies on no macro, and
+# where both routes cross a macro there, at the loads, so that the long
+# wire at least drives one input in place of many
+proc eco_repeater_point {x0 y0 x1 y1} {
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {$dx + $dy}]
+  foreach f {0.5 0.45 0.55 0.4 0.6 0.35 0.65} {
+    set d [expr {$f * $length}]
+    foreach first {x y} {
+      if {$first eq "x"} {
+        if {$d <= $dx} {
+          set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $d}]; set y $y0
+        } else {
+          set x $x1; set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($d - $dx)}]
+        }
+      } else {
+        if {$d <= $dy} {
+          set x $x0; set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $d}]
+        } else {
+          set y $y1; set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($d - $dy)}]
+        }
+      }
+      set x [expr {round($x)}]
+      set y [expr {round($y)}]
+      if {![eco_on_macro $x $y]} {
+        return [list $x $y]
+      }
+    }
+  }
+  return [list [expr {round($x1)}] [expr {round($y1)}]]
+}
+# The net that feeds a timer pin, and the cell that drives it: after
+# insert_buffer -load_pins, the new buffer and its net (insert_buffer adds
+# a number to the names that it is given)
+proc eco_load_net {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "eco: no driven net at [get_full_name $pin]"
+  }
+  return $net
+}
+proc eco_driver_name {net} {
+  return [[[$net getFirstOutput] getInst] getName]
+}
+# The timer's pin for an odb pin, or "" where the names do not match
+proc eco_sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {\\ {}} $name]]
+  }
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  return $pin
+}
+
+# These come after repair_design, which sets up the legaliser that
+# insert_buffer -location needs (before it, insert_buffer stopped in
+# dpl::Opendp::pointOffMacro).
+
+# Clock pins over the clock slew bar (ECO_CLOCK_SLEW, ns; unset: no step)
+# The project's clock report fails a tree pin over 0.150 ns at any corner.
+# The blanking revision's clock nets are routed without the tree's
+# non-default rules, and run 19's sign-off found 10 pins over the bar at
+# slow (worst 0.279 ns), all at the far end of wires of 350 to 600 um from
+# an sg13g2_buf_16. The far pins of each such net get a repeater of the
+# same size on the way, placed clear of the macros, and its net is a clock
+# net like the rest of the tree.
+set clock_split 0
+if {[eco_env ECO_CLOCK_SLEW] ne ""} {
+  set bar $::env(ECO_CLOCK_SLEW)
+  set unresolved 0
+  set groups [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [eco_sta_pin $iterm]
+      if {$pin eq ""} {
+        incr unresolved
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $bar} {
+        dict lappend groups [$net getName] [list $iterm $pin $slew]
+      }
+    }
+  }
+  if {$unresolved} {
+    error "eco: $unresolved clock pins without a timer pin"
+  }
+  dict for {name items} $groups {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set master [[[$driver getInst] getMaster] getName]
+    lassign [$driver getAvgXY] ok x0 y0
+    set sx 0.0
+    set sy 0.0
+    set loads {}
+    foreach item $items {
+      lassign $item iterm pin slew
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend loads $pin
+      puts [format "eco: clock pin %s at %.3f ns (net %s from %s)" [get_full_name $pin] $slew $name $master]
+    }
+    set n [llength $items]
+    lassign [eco_repeater_point $x0 $y0 [expr {$sx / $n}] [expr {$sy / $n}]] x y
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $master -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clk_buf_$clock_split -net_name eco_clk_net_$clock_split
+    $net setDoNotTouch 1
+    set new [eco_load_net [lindex $loads 0]]
+    $new setSigType CLOCK
+    $new setDoNotTouch 1
+    puts [format "eco: %s %s at (%.1f, %.1f) um for %d pins of %s" [eco_driver_name $new] $master \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n $name]
+    incr clock_split
+  }
+  puts "eco: $clock_split clock repeaters"
+}
+
+# The SRAM branch's offset (ECO_SRAM_OFFSET_MAX, ns; unset: no step)
+# The SRAMs' mean clock arrival must stay 0.4 to 0.7 ns ahead of the
+# registers' mean at slow in mode func (constraints document, section
+# "SRAM clock offset"). Run 19's sign-off found 0.707 ns. While the offset
+# read here is over ECO_SRAM_OFFSET_MAX, an sg13g2_buf_2 goes in at the
+# input of the branch's trunk, the last cell that feeds all twenty SRAM
+# clock pins, up to three times.
+# With three corners loaded, a pin's late arrival is the slow corner's and
+# its early one the fast corner's, so the offset is taken from the late
+# arrivals alone and divided by the late derate of the mode SDC (1.05 on
+# cells and nets): the clock report's midway arrival at slow, late and
+# early (0.95) averaged, is the underated one.
+proc eco_clock_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq "" || $late > 1e6} {
+    return ""
+  }
+  return [expr {$late / 1.05}]
+}
+proc eco_sram_offset {} {
+  set regs 0.0
+  set nregs 0
+  set srams 0.0
+  set nsrams 0
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set t [eco_clock_arrival $pin]
+    if {$t eq ""} continue
+    if {[string match "RM_IHPSG13_*" [get_property [$pin instance] ref_name]]} {
+      set srams [expr {$srams + $t}]
+      incr nsrams
+    } else {
+      set regs [expr {$regs + $t}]
+      incr nregs
+    }
+  }
+  if {$nsrams != 20 || !$nregs} {
+    error "eco: $nsrams SRAM and $nregs register clock pins with an arrival"
+  }
+  return [expr {$regs / $nregs - $srams / $nsrams}]
+}
+set sram_pushed 0
+if {[eco_env ECO_SRAM_OFFSET_MAX] ne ""} {
+  # The trunk: walking up from an SRAM clock pin, the last driver whose net
+  # reaches every SRAM clock pin
+  set sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+        lappend sram_clock_pins $iterm
+      }
+    }
+  }
+  proc eco_reaches {net targets depth} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[lsearch -exact $targets $iterm] >= 0} {
+        incr found
+      } elseif {$depth < 12 && [regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            incr found [eco_reaches [$out getNet] $targets [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+    return $found
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set offset [eco_sram_offset]
+    puts [format "eco: SRAM clock offset %.3f ns at slow" $offset]
+    if {$offset <= $::env(ECO_SRAM_OFFSET_MAX)} break
+    set net [[lindex $sram_clock_pins 0] getNet]
+    set trunk ""
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      if {[eco_reaches $net $sram_clock_pins 0] < [llength $sram_clock_pins]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        continue
+      }
+      set trunk [$driver getInst]
+      break
+    }
+    if {$trunk eq "" || [$trunk findITerm A] eq "NULL"} {
+      error "eco: no trunk found on the SRAM clock branch"
+    }
+    set in [[$trunk findITerm A] getNet]
+    lassign [$trunk getLocation] x y
+    set pin [eco_sta_pin [$trunk findITerm A]]
+    $in setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clk_eco_buf_$sram_pushed -net_name sram_clk_eco_net_$sram_pushed
+    $in setDoNotTouch 1
+    set new [eco_load_net $pin]
+    $new setSigType CLOCK
+    $new setDoNotTouch 1
+    puts "eco: [eco_driver_name $new] sg13g2_buf_2 ahead of [$trunk getName]"
+    incr sram_pushed
+  }
+}
 
 # Drivers of pins that repair_design leaves over their limit
 # It left nine SRAM address pins over the macro's 0.6 ns in run 13d's ECO,
@@ -163,7 +419,9 @@ proc net_cap {pin} {
   sta::redirect_string_begin
   report_net -corner slow -digits 5 [get_full_name $net]
   set text [sta::redirect_string_end]
-  if {![regexp {Total capacitance:\s*([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> lo hi]} {
+  # A range (rise-fall) reads as two numbers; the first pattern took both
+  # as one until run 20's trial
+  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> lo hi]} {
     error "eco: no capacitance for [get_full_name $net]"
   }
   return [expr {$hi eq "" ? $lo : max($lo, $hi)}]
@@ -242,7 +500,6 @@ puts "eco: $upsized drivers upsized for slew or capacitance"
 # it that takes every load of its net.
 set buffered 0
 set over [eco_violating_pins]
-set dbu [$block getDbUnitsPerMicron]
 foreach name [lsort -unique $largest] {
   if {$name ni $over} continue
   set pin [get_pins -quiet $name]
@@ -318,8 +575,145 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.03 -verbose
 read_sdc $::env(ECO_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# Weak drivers of long nets on near-critical paths (ECO_WEAK_SLACK, ns;
+# unset: no step)
+# Run 19's sign-off missed setup by 0.153 ns at g_lane[0].u_power, where
+# the squarer's last sg13g2_xnor2_1 drove 72 fF of wire at 0.94 ns of slew
+# (0.80 ns of delay). It already did so before the ECO, whose repair
+# mended the path elsewhere and read +0.04 ns after it, and the routing of
+# the ECO's own changes then cost the rest. On every path to an endpoint
+# under ECO_WEAK_SLACK at setup, a driver of over 0.03 pF at over 0.5 ns of
+# slew goes up one drive strength where the library has one, and otherwise
+# gets a buffer beside it that takes all its loads. This comes before the
+# setup repair, which then starts from the faster paths.
+set weak_fixed 0
+if {[eco_env ECO_WEAK_SLACK] ne ""} {
+  set drivers [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                 -slack_max $::env(ECO_WEAK_SLACK)] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      set name [get_full_name $pin]
+      if {[dict exists $drivers $name]} continue
+      set inst [$pin instance]
+      if {[[sta::sta_to_db_inst $inst] isBlock]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= 0.5} continue
+      set cap [net_cap $pin]
+      if {$cap <= 0.03} continue
+      dict set drivers $name [list $pin $slew $cap]
+    }
+  }
+  dict for {name item} $drivers {
+    lassign $item pin slew cap
+    set inst [$pin instance]
+    set master [get_property $inst ref_name]
+    set done 0
+    if {[regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} {
+      foreach bigger {2 4 8 16} {
+        if {$bigger <= $size} continue
+        set cell [get_lib_cells -quiet */${base}_$bigger]
+        # The Liberty's dont_use attribute does not carry set_dont_use, so
+        # the flow's list is read here: it keeps the scan flops at one
+        # master (run 20's first ECO took a register to sg13g2_sdfrbpq_2)
+        if {[llength $cell] == 0 || "${base}_$bigger" in $::env(DONT_USE_CELLS)} continue
+        replace_cell [get_full_name $inst] [get_name [lindex $cell 0]]
+        puts [format "eco: %s %s to %s_%d, %.3f ns into %.4f pF" [get_full_name $inst] $master $base $bigger $slew $cap]
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+      if {[llength $loads] == 0} continue
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      if {!$ok} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_weak_buf_$weak_fixed -net_name eco_weak_net_$weak_fixed
+      puts [format "eco: buffer beside %s (%s), %.3f ns into %.4f pF" $name $master $slew $cap]
+    }
+    incr weak_fixed
+  }
+  puts "eco: $weak_fixed weak drivers mended"
+}
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Reset pins behind a hold repair's delay cell (ECO_RESET_SPLIT=1; unset:
+# no step)
+# In run 19 the shift hold repair put a 0.80 ns sg13g2_dlygate4sd3_1 on
+# rst_n for the removal check at u_core_reset, ahead of the buffer that
+# also feeds u_regs/u_core_flag, whose rst_n bound (7.5 ns, func SDC)
+# then missed by 0.572 ns at sign-off. Its hold from rst_n is a false path
+# (both SDCs), so it needs none of that delay. A reset pin with negative
+# setup-side slack whose driver chain passes a delay cell is taken off
+# that chain and driven from the delay cell's input through an
+# sg13g2_buf_8 placed beside the delay cell. The hold repairs then run
+# again, in case a moved pin needs hold after all.
+set reset_split 0
+if {[eco_env ECO_RESET_SPLIT] eq "1"} {
+  set moves [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL"} continue
+    set pin [eco_sta_pin $iterm]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= 0.0} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match "sg13g2_dlygate*" $master]} {
+        dict lappend moves [$cell getName] [list $iterm $pin $slack]
+        break
+      }
+      if {![regexp {^sg13g2_buf_[0-9]+$} $master]} break
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  dict for {delay items} $moves {
+    set cell [$block findInst $delay]
+    set source [[$cell findITerm A] getNet]
+    set source_net [get_nets -quiet [$source getName]]
+    if {[llength $source_net] != 1} {
+      set source_net [get_nets -quiet [string map {\\ {}} [$source getName]]]
+    }
+    if {[llength $source_net] != 1} {
+      error "eco: no timer net for [$source getName]"
+    }
+    set loads {}
+    foreach item $items {
+      lassign $item iterm pin slack
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin $source_net $pin
+      lappend loads $pin
+      puts [format "eco: %s at %.3f ns moved ahead of %s" [get_full_name $pin] $slack $delay]
+    }
+    lassign [$cell getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_reset_buf_$reset_split -net_name eco_reset_net_$reset_split
+    foreach pin $loads {
+      puts [format "eco: %s now %.3f ns" [get_full_name $pin] [get_property $pin slack_max]]
+    }
+    incr reset_split
+  }
+  puts "eco: $reset_split reset branches split"
+  if {$reset_split} {
+    read_sdc $::env(ECO_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin 0.03 -verbose
+    read_sdc $::env(ECO_FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin 0.05 -verbose
+  }
+}
 
 # Only new and resized cells move
 set locked {}
