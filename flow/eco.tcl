@@ -120,51 +120,6 @@ set dbu [$block getDbUnitsPerMicron]
 proc eco_env {name} {
   expr {[info exists ::env($name)] ? $::env($name) : ""}
 }
-# Whether a point (dbu) lies on a macro or within 5 um of one
-proc eco_on_macro {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isBlock]} continue
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] - 5000 && $x <= [$box xMax] + 5000 && $y >= [$box yMin] - 5000 && $y <= [$box yMax] + 5000} {
-      return 1
-    }
-  }
-  return 0
-}
-# Where a repeater goes between a driver at (x0, y0) and its far loads
-# around (x1, y1), in dbu: the point nearest halfway along either L-shaped
-# route between them (35 to 65% of its length) that lies on no macro, and
-# where both routes cross a macro there, at the loads, so that the long
-# wire at least drives one input in place of many
-proc eco_repeater_point {x0 y0 x1 y1} {
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
-  set length [expr {$dx + $dy}]
-  foreach f {0.5 0.45 0.55 0.4 0.6 0.35 0.65} {
-    set d [expr {$f * $length}]
-    foreach first {x y} {
-      if {$first eq "x"} {
-        if {$d <= $dx} {
-          set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $d}]; set y $y0
-        } else {
-          set x $x1; set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($d - $dx)}]
-        }
-      } else {
-        if {$d <= $dy} {
-          set x $x0; set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $d}]
-        } else {
-          set y $y1; set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($d - $dy)}]
-        }
-      }
-      set x [expr {round($x)}]
-      set y [expr {round($y)}]
-      if {![eco_on_macro $x $y]} {
-        return [list $x $y]
-      }
-    }
-  }
-  return [list [expr {round($x1)}] [expr {round($y1)}]]
-}
 # The net that feeds a timer pin, and the cell that drives it: after
 # insert_buffer -load_pins, the new buffer and its net (insert_buffer adds
 # a number to the names that it is given)
@@ -199,19 +154,37 @@ proc eco_sta_pin {iterm} {
 # The project's clock report fails a tree pin over 0.150 ns at any corner.
 # The blanking revision's clock nets are routed without the tree's
 # non-default rules, and run 19's sign-off found 10 pins over the bar at
-# slow (worst 0.279 ns), all at the far end of wires of 350 to 600 um from
-# an sg13g2_buf_16. The far pins of each such net get a repeater of the
-# same size on the way, placed clear of the macros, and its net is a clock
-# net like the rest of the tree.
+# slow (worst 0.279 ns), all at the far end of routes of 500 um and more
+# from an sg13g2_buf_16. The pins over the bar on each net are grouped by
+# place (flow/clock_slew.tcl, whose procedures are read here without its
+# main body), and each group gets a repeater of the driver's size where
+# the tree stage would put one: at the split point of the route round the
+# strips; where that is too near either end, halfway along the route, or
+# at the route's corner nearest halfway, off the macros; else at the
+# group. The new nets are clock nets like the rest of the tree. They have
+# no wire in this session until the incremental route, so one pass is
+# made, on sign-off's extraction of the routed layout.
 set clock_split 0
 if {[eco_env ECO_CLOCK_SLEW] ne ""} {
+  set f [open [file join [file dirname [info script]] clock_slew.tcl]]
+  set text [read $f]
+  close $f
+  set cut [string first "\nset_propagated_clock \[all_clocks\]\nset total" $text]
+  if {$cut < 0} {
+    error "eco: flow/clock_slew.tcl has no main body where expected"
+  }
+  namespace eval :: [string range $text 0 $cut]
   set bar $::env(ECO_CLOCK_SLEW)
+  set near [expr {100 * $dbu}]
+  set margin [expr {5 * $dbu}]
   set unresolved 0
-  set groups [dict create]
+  set over [dict create]
+  set worst 0.0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok x0 y0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [eco_sta_pin $iterm]
@@ -220,43 +193,71 @@ if {[eco_env ECO_CLOCK_SLEW] ne ""} {
         continue
       }
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $bar} {
-        dict lappend groups [$net getName] [list $iterm $pin $slew]
-      }
+      if {$slew eq ""} continue
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $bar} continue
+      lassign [$iterm getAvgXY] ok x y
+      puts [format "eco: clock pin %s at %.3f ns (net %s)" [get_full_name $pin] $slew [$net getName]]
+      dict lappend over [$net getName] [list [expr {-abs($x - $x0) - abs($y - $y0)}] $iterm $x $y $pin]
     }
   }
   if {$unresolved} {
     error "eco: $unresolved clock pins without a timer pin"
   }
-  dict for {name items} $groups {
+  puts [format "eco: %d clock nets with pins over %.3f ns, worst %.3f ns" [dict size $over] $bar $worst]
+  dict for {name items} $over {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     set master [[[$driver getInst] getMaster] getName]
     lassign [$driver getAvgXY] ok x0 y0
-    set sx 0.0
-    set sy 0.0
-    set loads {}
-    foreach item $items {
-      lassign $item iterm pin slew
-      lassign [$iterm getAvgXY] ok x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      lappend loads $pin
-      puts [format "eco: clock pin %s at %.3f ns (net %s from %s)" [get_full_name $pin] $slew $name $master]
+    foreach group [::clock_slew::group_by_place [lsort -real -index 0 $items] [expr {150 * $dbu}]] {
+      lassign $group cx cy members
+      set route [::clock_slew::path $x0 $y0 $cx $cy]
+      set total [::clock_slew::length $route]
+      set point [::clock_slew::split_point $route $near]
+      if {![llength $point]} {
+        # halfway, else the corner nearest halfway, off the macros
+        set candidates {}
+        set done 0.0
+        for {set i 2} {$i < [llength $route]} {incr i 2} {
+          lassign [lrange $route [expr {$i - 2}] [expr {$i + 1}]] xa ya xb yb
+          set seg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+          if {$done + $seg >= $total / 2.0} {
+            set t [expr {$seg > 0 ? ($total / 2.0 - $done) / $seg : 0.0}]
+            lappend candidates [list 0 [expr {round($xa + $t * ($xb - $xa))}] [expr {round($ya + $t * ($yb - $ya))}]]
+            break
+          }
+          set done [expr {$done + $seg}]
+        }
+        set done 0.0
+        for {set i 2} {$i < [llength $route] - 2} {incr i 2} {
+          lassign [lrange $route [expr {$i - 2}] [expr {$i + 1}]] xa ya xb yb
+          set done [expr {$done + abs($xb - $xa) + abs($yb - $ya)}]
+          lappend candidates [list [expr {abs($done - $total / 2.0)}] $xb $yb]
+        }
+        set point [list $cx $cy]
+        foreach c [lsort -real -index 0 $candidates] {
+          lassign $c d x y
+          if {![::clock_slew::on_macro $x $y $margin]} {
+            set point [list $x $y]
+            break
+          }
+        }
+      }
+      lassign $point x y
+      set loads [lmap member $members {lindex $member 4}]
+      $net setDoNotTouch 0
+      insert_buffer -buffer_cell $master -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_clk_buf_$clock_split -net_name eco_clk_net_$clock_split
+      $net setDoNotTouch 1
+      set new [eco_load_net [lindex $loads 0]]
+      $new setSigType CLOCK
+      $new setDoNotTouch 1
+      puts [format "eco: %s %s at (%.1f, %.1f) um on a route of %.0f um, for %d pins of %s" [eco_driver_name $new] $master \
+              [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($total) / $dbu}] [llength $loads] $name]
+      incr clock_split
     }
-    set n [llength $items]
-    lassign [eco_repeater_point $x0 $y0 [expr {$sx / $n}] [expr {$sy / $n}]] x y
-    $net setDoNotTouch 0
-    insert_buffer -buffer_cell $master -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_clk_buf_$clock_split -net_name eco_clk_net_$clock_split
-    $net setDoNotTouch 1
-    set new [eco_load_net [lindex $loads 0]]
-    $new setSigType CLOCK
-    $new setDoNotTouch 1
-    puts [format "eco: %s %s at (%.1f, %.1f) um for %d pins of %s" [eco_driver_name $new] $master \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n $name]
-    incr clock_split
   }
   puts "eco: $clock_split clock repeaters"
 }
