@@ -150,6 +150,51 @@ proc eco_sta_pin {iterm} {
 # insert_buffer -location needs (before it, insert_buffer stopped in
 # dpl::Opendp::pointOffMacro).
 
+# Back to mode func after shift
+# read_sdc adds to what stands, so the shift SDC's path exceptions stay
+# when the func SDC is read over it, and one of them is shift's own:
+# set_max_delay 32.0 from rst_n to pclk, against func's 7.5 ns. Run 19's
+# and run 20's first ECO timed u_regs/u_core_flag's recovery from rst_n at
+# 32 ns so, put a 0.80 ns delay cell on rst_n for a shift removal margin,
+# read the path at +23.87 ns and left it at -0.570 ns for sign-off. Each
+# exception that the shift SDC has and the func SDC lacks is unset first
+# (by its -from and -to; the ECO stops on one that it cannot read so).
+proc eco_shift_only_exceptions {} {
+  set lines {}
+  foreach mode {ECO_SHIFT_SDC ECO_FUNC_SDC} {
+    set f [open $::env($mode)]
+    set found {}
+    foreach line [split [read $f] "\n"] {
+      set line [string trim $line]
+      if {[regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\s} $line]} {
+        lappend found $line
+      }
+    }
+    close $f
+    lappend lines $found
+  }
+  lassign $lines shift func
+  set only {}
+  foreach line $shift {
+    if {$line ni $func} {
+      lappend only $line
+    }
+  }
+  return $only
+}
+proc eco_read_func_sdc {} {
+  foreach line [eco_shift_only_exceptions] {
+    if {[string match "*-through*" $line] || ![regexp {\s-from\s+(\[[^]]*\])} $line -> from] ||
+        ![regexp {\s-to\s+(\[[^]]*\])} $line -> to]} {
+      error "eco: cannot undo the shift SDC's exception '$line'"
+    }
+    unset_path_exceptions -from [uplevel #0 [list subst $from]] -to [uplevel #0 [list subst $to]]
+    puts "eco: unset before func: $line"
+  }
+  read_sdc $::env(ECO_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Clock pins over the clock slew bar (ECO_CLOCK_SLEW, ns; unset: no step)
 # The project's clock report fails a tree pin over 0.150 ns at any corner.
 # The blanking revision's clock nets are routed without the tree's
@@ -574,8 +619,7 @@ puts "eco: $reset_upsized buffers upsized on reset paths"
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.03 -verbose
-read_sdc $::env(ECO_FUNC_SDC)
-set_propagated_clock [all_clocks]
+eco_read_func_sdc
 
 # Weak drivers of long nets on near-critical paths (ECO_WEAK_SLACK, ns;
 # unset: no step)
@@ -710,8 +754,7 @@ if {[eco_env ECO_RESET_SPLIT] eq "1"} {
     read_sdc $::env(ECO_SHIFT_SDC)
     set_propagated_clock [all_clocks]
     repair_timing -hold -hold_margin 0.03 -verbose
-    read_sdc $::env(ECO_FUNC_SDC)
-    set_propagated_clock [all_clocks]
+    eco_read_func_sdc
     repair_timing -hold -hold_margin 0.05 -verbose
   }
 }
