@@ -380,6 +380,54 @@ stage rebuilt from run 17's placed database gives the same cells at the same
 places as run 17's (trial 19, compared instance by instance), so the base's
 signed-off layout stands.
 
+The ECO's modes
+===============
+
+The ECO (``flow/eco.tcl``) repairs the routed layout on sign-off's
+extraction in both modes in one session: hold in ``shift`` with the shift
+SDC, then setup and hold in ``func`` with the func SDC read over it. The
+timer adds what each ``read_sdc`` gives to what stands, so clocks, delays
+and case settings are replaced but path exceptions stay, and the one
+exception that only ``shift`` has (the 32 ns bound from ``rst_n`` to the
+``pclk`` registers) stayed in force in ``func``. The ECO then timed
+``u_regs/u_core_flag``'s recovery from ``rst_n`` against 32 ns
+(+23.87 ns), and a hold repair was free to put a 0.80 ns
+``sg13g2_dlygate4sd3_1`` on ``rst_n`` for a removal margin at
+``u_core_reset``; sign-off, one mode at a time, found the path at
+-0.572 ns (run 19) and -0.570 ns (trial 20b, run 20's record). Before
+the func SDC is read, the ECO now unsets every exception that the shift
+SDC has and the func SDC lacks, by its ``-from`` and ``-to``, and stops on
+one that it cannot read so. On run 19's routed layout the ECO then reads
+the path at +0.273 ns and puts no delay cell on ``rst_n`` (trial in run
+20's record). The base's ECO runs the same code.
+
+The blanking revision's ECO also has four steps of its own, switched on by
+``ECO_VARS`` in the Makefile (the base sets none):
+
+* ``ECO_CLOCK_SLEW`` 0.14 ns: clock pins over it get a repeater of their
+  driver's size, one per group of far pins, placed where the tree stage
+  would place it on the route round the strips (``flow/clock_slew.tcl``'s
+  procedures, read without its main body). The revision's clock nets are
+  routed without non-default rules, and run 19's sign-off found 10 tree
+  pins over the clock report's 0.150 ns bar at slow, all at the end of
+  routes of 500 to 920 um from an ``sg13g2_buf_16``.
+* ``ECO_SRAM_OFFSET_MAX`` 0.68 ns: while the SRAM branch's offset before
+  the registers' mean is over it, an ``sg13g2_buf_2`` goes in at the input
+  of the branch's trunk. With three corners loaded, the offset is taken
+  from the late arrivals and divided by the late derate (1.05), which gives
+  the clock report's midway arrival at slow. Run 19 ended at 0.707 ns,
+  over the 0.7 ns bar of the SRAM clock branch's section.
+* ``ECO_WEAK_SLACK`` 0.3 ns: on every path to an endpoint under it at
+  setup, a driver of over 0.03 pF at over 0.5 ns of slew goes up one drive
+  strength (not into the flow's don't-use list), or gets an
+  ``sg13g2_buf_4`` beside it that takes its loads, before the setup
+  repair. In run 19 the ECO's repair read +0.04 ns and sign-off
+  -0.153 ns behind an ``sg13g2_xnor2_1`` driving 72 fF.
+* ``ECO_RESET_SPLIT``: a reset pin that still misses setup-side after the
+  repairs, behind a delay cell, is moved ahead of the delay cell through
+  its own ``sg13g2_buf_8``. With the exceptions unset it had nothing to do
+  in run 20.
+
 Checks in the flow
 ==================
 

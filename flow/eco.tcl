@@ -206,8 +206,13 @@ proc eco_read_func_sdc {} {
 # the tree stage would put one: at the split point of the route round the
 # strips; where that is too near either end, halfway along the route, or
 # at the route's corner nearest halfway, off the macros; else at the
-# group. The new nets are clock nets like the rest of the tree. They have
-# no wire in this session until the incremental route, so one pass is
+# group. Where the route from the driver to that point is still longer
+# than the tree stage's CLOCK_SPLIT_UM (400 um), a second repeater goes on
+# the way, as the tree stage's next round would put it: the first version
+# (trial 20b) put one repeater at the far mouth of an 880 um route, and
+# sign-off read 0.265 ns at its input. The new nets are clock nets like
+# the rest of the tree. They have no wire in this session until the
+# incremental route, so the slews cannot be read again here: one pass is
 # made, on sign-off's extraction of the routed layout.
 set clock_split 0
 if {[eco_env ECO_CLOCK_SLEW] ne ""} {
@@ -250,6 +255,61 @@ if {[eco_env ECO_CLOCK_SLEW] ne ""} {
     error "eco: $unresolved clock pins without a timer pin"
   }
   puts [format "eco: %d clock nets with pins over %.3f ns, worst %.3f ns" [dict size $over] $bar $worst]
+  # Where a repeater goes on the route from (x0, y0) to (x1, y1): the
+  # split point, else halfway, else the corner nearest halfway, off the
+  # macros, else (x1, y1)
+  proc eco_clock_point {x0 y0 x1 y1 near margin} {
+    set route [::clock_slew::path $x0 $y0 $x1 $y1]
+    set total [::clock_slew::length $route]
+    set point [::clock_slew::split_point $route $near]
+    if {[llength $point]} {
+      return $point
+    }
+    set candidates {}
+    set done 0.0
+    for {set i 2} {$i < [llength $route]} {incr i 2} {
+      lassign [lrange $route [expr {$i - 2}] [expr {$i + 1}]] xa ya xb yb
+      set seg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      if {$done + $seg >= $total / 2.0} {
+        set t [expr {$seg > 0 ? ($total / 2.0 - $done) / $seg : 0.0}]
+        lappend candidates [list 0 [expr {round($xa + $t * ($xb - $xa))}] [expr {round($ya + $t * ($yb - $ya))}]]
+        break
+      }
+      set done [expr {$done + $seg}]
+    }
+    set done 0.0
+    for {set i 2} {$i < [llength $route] - 2} {incr i 2} {
+      lassign [lrange $route [expr {$i - 2}] [expr {$i + 1}]] xa ya xb yb
+      set done [expr {$done + abs($xb - $xa) + abs($yb - $ya)}]
+      lappend candidates [list [expr {abs($done - $total / 2.0)}] $xb $yb]
+    }
+    foreach c [lsort -real -index 0 $candidates] {
+      lassign $c d x y
+      if {![::clock_slew::on_macro $x $y $margin]} {
+        return [list $x $y]
+      }
+    }
+    return [list $x1 $y1]
+  }
+  # A repeater of MASTER on NET for LOADS (timer pins) at (x, y) dbu; its
+  # input pin
+  proc eco_clock_repeater {net master loads x y} {
+    global dbu clock_split
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $master -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clk_buf_$clock_split -net_name eco_clk_net_$clock_split
+    $net setDoNotTouch 1
+    set new [eco_load_net [lindex $loads 0]]
+    $new setSigType CLOCK
+    $new setDoNotTouch 1
+    incr clock_split
+    return [get_pins [eco_driver_name $new]/A]
+  }
+  # A repeater whose route from the driver is still longer than the tree
+  # stage's CLOCK_SPLIT_UM (400 um) gets a second one on the way, as the
+  # tree stage's next round would give it
+  set split_dbu [expr {400 * $dbu}]
   dict for {name items} $over {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
@@ -257,51 +317,19 @@ if {[eco_env ECO_CLOCK_SLEW] ne ""} {
     lassign [$driver getAvgXY] ok x0 y0
     foreach group [::clock_slew::group_by_place [lsort -real -index 0 $items] [expr {150 * $dbu}]] {
       lassign $group cx cy members
-      set route [::clock_slew::path $x0 $y0 $cx $cy]
-      set total [::clock_slew::length $route]
-      set point [::clock_slew::split_point $route $near]
-      if {![llength $point]} {
-        # halfway, else the corner nearest halfway, off the macros
-        set candidates {}
-        set done 0.0
-        for {set i 2} {$i < [llength $route]} {incr i 2} {
-          lassign [lrange $route [expr {$i - 2}] [expr {$i + 1}]] xa ya xb yb
-          set seg [expr {abs($xb - $xa) + abs($yb - $ya)}]
-          if {$done + $seg >= $total / 2.0} {
-            set t [expr {$seg > 0 ? ($total / 2.0 - $done) / $seg : 0.0}]
-            lappend candidates [list 0 [expr {round($xa + $t * ($xb - $xa))}] [expr {round($ya + $t * ($yb - $ya))}]]
-            break
-          }
-          set done [expr {$done + $seg}]
-        }
-        set done 0.0
-        for {set i 2} {$i < [llength $route] - 2} {incr i 2} {
-          lassign [lrange $route [expr {$i - 2}] [expr {$i + 1}]] xa ya xb yb
-          set done [expr {$done + abs($xb - $xa) + abs($yb - $ya)}]
-          lappend candidates [list [expr {abs($done - $total / 2.0)}] $xb $yb]
-        }
-        set point [list $cx $cy]
-        foreach c [lsort -real -index 0 $candidates] {
-          lassign $c d x y
-          if {![::clock_slew::on_macro $x $y $margin]} {
-            set point [list $x $y]
-            break
-          }
-        }
-      }
-      lassign $point x y
       set loads [lmap member $members {lindex $member 4}]
-      $net setDoNotTouch 0
-      insert_buffer -buffer_cell $master -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_clk_buf_$clock_split -net_name eco_clk_net_$clock_split
-      $net setDoNotTouch 1
-      set new [eco_load_net [lindex $loads 0]]
-      $new setSigType CLOCK
-      $new setDoNotTouch 1
-      puts [format "eco: %s %s at (%.1f, %.1f) um on a route of %.0f um, for %d pins of %s" [eco_driver_name $new] $master \
-              [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($total) / $dbu}] [llength $loads] $name]
-      incr clock_split
+      lassign [eco_clock_point $x0 $y0 $cx $cy $near $margin] x y
+      set input [eco_clock_repeater $net $master $loads $x $y]
+      set length [::clock_slew::length [::clock_slew::path $x0 $y0 $x $y]]
+      puts [format "eco: %s %s at (%.1f, %.1f) um, %.0f um along the route from the driver, for %d pins of %s" \
+              [get_full_name [$input instance]] $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+              [expr {double($length) / $dbu}] [llength $loads] $name]
+      if {$length > $split_dbu} {
+        lassign [eco_clock_point $x0 $y0 $x $y $near $margin] x2 y2
+        set second [eco_clock_repeater $net $master [list $input] $x2 $y2]
+        puts [format "eco: %s %s at (%.1f, %.1f) um, ahead of it" [get_full_name [$second instance]] $master \
+                [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+      }
     }
   }
   puts "eco: $clock_split clock repeaters"
