@@ -398,8 +398,9 @@ exception that only ``shift`` has (the 32 ns bound from ``rst_n`` to the
 the func SDC is read, the ECO now unsets every exception that the shift
 SDC has and the func SDC lacks, by its ``-from`` and ``-to``, and stops on
 one that it cannot read so. On run 19's routed layout the ECO then reads
-the path at +0.273 ns and puts no delay cell on ``rst_n`` (trial in run
-20's record). The base's ECO runs the same code.
+the path at +0.273 ns and puts no delay cell on ``rst_n`` (trial 20e), and
+sign-off read +0.264 ns in run 20. The base's ECO runs the same code; with
+it, run 20's base ECO wrote the same database as run 17's, byte for byte.
 
 The blanking revision's ECO also has four steps of its own, switched on by
 ``ECO_VARS`` in the Makefile (the base sets none):
@@ -410,19 +411,25 @@ The blanking revision's ECO also has four steps of its own, switched on by
   procedures, read without its main body). The revision's clock nets are
   routed without non-default rules, and run 19's sign-off found 10 tree
   pins over the clock report's 0.150 ns bar at slow, all at the end of
-  routes of 500 to 920 um from an ``sg13g2_buf_16``.
+  routes of 500 to 920 um from an ``sg13g2_buf_16``. Where the route from
+  the driver to the repeater is still over 400 um (the tree stage's
+  ``CLOCK_SPLIT_UM``), a second repeater goes on the way. Run 20: 8
+  repeaters, worst tree pin 0.143 ns at slow.
 * ``ECO_SRAM_OFFSET_MAX`` 0.68 ns: while the SRAM branch's offset before
   the registers' mean is over it, an ``sg13g2_buf_2`` goes in at the input
   of the branch's trunk. With three corners loaded, the offset is taken
   from the late arrivals and divided by the late derate (1.05), which gives
   the clock report's midway arrival at slow. Run 19 ended at 0.707 ns,
-  over the 0.7 ns bar of the SRAM clock branch's section.
+  over the 0.7 ns bar of the SRAM clock branch's section; run 20 at
+  0.569 ns.
 * ``ECO_WEAK_SLACK`` 0.3 ns: on every path to an endpoint under it at
   setup, a driver of over 0.03 pF at over 0.5 ns of slew goes up one drive
   strength (not into the flow's don't-use list), or gets an
   ``sg13g2_buf_4`` beside it that takes its loads, before the setup
   repair. In run 19 the ECO's repair read +0.04 ns and sign-off
-  -0.153 ns behind an ``sg13g2_xnor2_1`` driving 72 fF.
+  -0.153 ns behind an ``sg13g2_xnor2_1`` driving 72 fF; in run 20 it
+  mended 30 drivers, the repair reached +0.121 ns and sign-off read
+  +0.126 ns.
 * ``ECO_RESET_SPLIT``: a reset pin that still misses setup-side after the
   repairs, behind a delay cell, is moved ahead of the delay cell through
   its own ``sg13g2_buf_8``. With the exceptions unset it had nothing to do

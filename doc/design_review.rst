@@ -224,7 +224,12 @@ and the changed plan, and who worked concrete cases through it.
        ``sg13g2_buf_4`` (26,913 um^2 less) the revision routes (run 19):
        the west corridor holds 85.1% of its rows after the ECO, and the
        layout misses setup by 0.153 ns and recovery by 0.572 ns, neither
-       on an input path. The finding stands open until those close.
+       on an input path. On the same routed layout, run 20's ECO (weak
+       drivers mended before its setup repair, the shift SDC's ``rst_n``
+       bound no longer in force in func, clock repeaters) gives
+       ``SIGNOFF PASS xeng-blank``: setup +0.126 ns, recovery +0.264 ns,
+       hold +0.047 ns, and the west corridor at 84.9% of its rows. The
+       finding is closed by run 20.
    * - BR-6
      - With ``ON`` = 0 the base testbench's register and reset cases fail
        on the revision: 0x020 reads 0x2000 and stores writes, and the

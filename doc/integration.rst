@@ -64,7 +64,7 @@ Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
 They come from ``make views`` in run 17's ``make signoff`` from a clean
 checkout, on its final database (flow variant ``eco``, the signed-off
-layout; runs 15 and 15c gave the same figures) with the sign-off SPEF of
+layout; runs 15, 15c and 20 gave the same figures) with the sign-off SPEF of
 each corner, in functional mode, and are the latencies that the Liberty views carry (see
 Views).
 
@@ -229,27 +229,29 @@ registers use the offsets that the base reserved (interface document,
 "Registers"), and ``apb_prdata[23:16]`` now carries a count of closes
 (``SEQ``) beside each blanked-snapshot count.
 
-Chip integration should expect these differences, from run 19 (runs
-record, run 19): the clock insertion delays at the port (``clk`` 2.715,
-1.706 and 1.157 ns, ``pclk`` 0.832, 0.530 and 0.365 ns at slow, typical
+Chip integration should expect these differences, from run 20 (runs
+record, run 20): the clock insertion delays at the port (``clk`` 2.715,
+1.705 and 1.155 ns, ``pclk`` 0.832, 0.530 and 0.365 ns at slow, typical
 and fast, against the base's 2.403, 1.538 and 1.070 ns and 0.955, 0.611
 and 0.424 ns), the port timing and the power of the revision's own views
-(65.2 mW on the workload, the base's 75.2 mW), 2% more cell area (679,449
+(65.4 mW on the workload, the base's 75.2 mW), 2% more cell area (679,545
 um^2, most of the unit in the west corridor's middle and lower part), a
 clock tree of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` routed without
-non-default rules, and its own scan chains (the same eight ports, 663 or
-664 ``clk`` flops in chains 0 to 6 and 59 ``pclk`` flops in chain 7).
-``make REV=blank views`` writes its views under ``build/flow-blank/views/``;
-run 19's passed the views check. The revision is not signed off: it
-misses setup by 0.153 ns and recovery from ``rst_n`` by 0.572 ns at the
-slow corner, and its clock tree has pins over the 150 ps slew bar (README,
-"Open items").
+non-default rules, with 8 repeaters that the ECO added on its longest
+nets, and its own scan chains (the same eight ports, 663 or 664 ``clk``
+flops in chains 0 to 6 and 59 ``pclk`` flops in chain 7). ``make REV=blank
+views`` writes its views under ``build/flow-blank/views/``; run 20's passed
+the views check. The revision is signed off: ``SIGNOFF PASS xeng-blank``
+in run 20, with every project check passing.
 
 Not signed off
 ==============
 
 The release table in the README lists every target with its result and
 every open item with its cause. The base is signed off from a clean
-checkout (run 17). The blanking revision's layout (run 19) misses two
-sign-off items and the project's clock-slew bar, so it is not signed off. The TopMetal2 landing above is an assumption, and
+checkout (run 17, and again in run 20 with the same layout), and the
+blanking revision in run 20 (``SIGNOFF PASS xeng-blank``). Run 20 began as
+one ``make signoff`` from a clean clone, but the revision's ECO and its
+sign-off ran by hand after commits that the running ``make`` had not read
+(runs record, run 20). The TopMetal2 landing above is an assumption, and
 current density in the grid is not judged by sign-off.

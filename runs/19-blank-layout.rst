@@ -260,3 +260,13 @@ these changes, so run 19 is a continuation in a clone, not the release's
 whole run. The layout picture in the README is still the base's. No
 second ECO round was tried on the two slack misses, and the clock tree's
 slew was not repaired after routing.
+
+Afterwards
+==========
+
+Run 20 took this routed layout, unchanged, through a changed ECO and
+closed both slack misses and the clock report: ``SIGNOFF PASS
+xeng-blank`` (runs record, run 20). The recovery miss came from the ECO
+timing mode func with the shift SDC's 32 ns bound on ``rst_n`` still in
+force, not from the missing second ECO round that the section above
+names.

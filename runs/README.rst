@@ -3,8 +3,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run 17, base, equal to run 15c's, and run 19, blanking revision, rows
-``xeng-blank``); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
+(run 20: the base, equal to runs 15c and 17, and the blanking revision,
+rows ``xeng-blank``); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
 
@@ -312,3 +312,21 @@ has its record beside this file.
      - 28 (global route)
      - 0
      - 42,811 cells, 679,449 um^2
+   * - 20a to 20f ECO trials on run 19's routed revision
+     - 2
+     - ECO (20b: and sign-off, recovery -0.570 via the shift SDC's bound)
+     - +0.107 (20b; ECO estimate +0.12)
+     -
+     - +0.016 (20b, fast)
+     -
+     - 0
+     -
+   * - 20 both revisions, clean clone, ECO commits pulled, revision's ECO by hand
+     - 2
+     - sign-off: SIGNOFF PASS xeng and xeng-blank, every project check, views
+     - base +0.108, revision +0.126
+     - 0
+     - base +0.027, revision +0.047 (fast)
+     - 28 (revision, global route)
+     - 0
+     - base 40,577 cells, 668,115 um^2; revision 42,815 cells, 679,545 um^2

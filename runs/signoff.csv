@@ -17,17 +17,17 @@ xeng,timed_endpoints,26578
 xeng,wire_length_um,2.57091e+06
 xeng-blank,bench_latency_cycles,155
 xeng-blank,bench_snapshot_cycles,128
-xeng-blank,cell_area_um2,679449
+xeng-blank,cell_area_um2,679545
 xeng-blank,core_area_um2,2.0113e+06
 xeng-blank,die_area_um2,2.08495e+06
 xeng-blank,die_aspect_ratio,1.59992
 xeng-blank,excepted_endpoints,443
 xeng-blank,exceptions,13
-xeng-blank,hold_slack_ns,0.051093
+xeng-blank,hold_slack_ns,0.047127
 xeng-blank,max_delays_ns,39.5
 xeng-blank,period_ns,7.5
-xeng-blank,power_mw,65.2092
-xeng-blank,setup_slack_ns,-0.571853
+xeng-blank,power_mw,65.3557
+xeng-blank,setup_slack_ns,0.125664
 xeng-blank,synth_cells,36425
 xeng-blank,timed_endpoints,28976
-xeng-blank,wire_length_um,2.57336e+06
+xeng-blank,wire_length_um,2.56785e+06
