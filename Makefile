@@ -280,9 +280,11 @@ ci-flow: global-place
 
 # Layout picture for the documents
 LAYOUT_DB ?= $(RESULTS)/3_place.odb
+LAYOUT_PNG ?= doc/layout.png
 layout-image:
+	@mkdir -p $(REPORTS)
 	LAYOUT_ODB=$(LAYOUT_DB) LAYOUT_BOXES=$(REPORTS)/layout_boxes.txt $(OPENROAD) scripts/layout_dump.tcl
-	klayout -zz -rd boxes=$(REPORTS)/layout_boxes.txt -rd png=doc/layout.png -r scripts/layout_image.py
+	klayout -zz -rd boxes=$(REPORTS)/layout_boxes.txt -rd png=$(LAYOUT_PNG) -r scripts/layout_image.py
 
 # Project checks
 model-check:

@@ -188,6 +188,16 @@ both modes:
      - 1.753 ns, 0.679 ns
      - 1.182 ns, 0.455 ns
 
+.. image:: ../doc/layout_blank.png
+   :width: 600
+
+The blanking revision's routed layout after run 20's ECO, drawn by
+``make REV=blank layout-image LAYOUT_DB=<its eco/6_final.odb>
+LAYOUT_PNG=doc/layout_blank.png`` (``scripts/layout_dump.tcl`` and
+``scripts/layout_image.py``), as the README's picture of the base: flops
+red, other cells blue, filler left out. The unit's cells fill the west
+corridor beside the strips.
+
 Other figures: 42,815 cells, 679,545 um^2 of cells, 2,567,846 um of wire,
 kit DRC deck 0, LVS, antenna and routing pass, 65.4 mW on the workload,
 IR 0.157% (1.88 mV). ``runs/signoff.csv`` holds both revisions' rows from
