@@ -45,9 +45,12 @@ run 17's, and its log differs from run 17's only by the line that reports
 the unset.
 
 The release commit changes ``flow/eco.tcl`` after 964f0ca only inside the
-clock repeater step, which the base does not switch on, so the base's ECO
-stamp differs from the one that the release commit writes while the
-base's ECO runs the same commands.
+clock repeater step, which the base does not switch on. To bring the
+base's stamps to the release's code, ``make REV=base THREADS=8 gds`` ran
+once more in the clone at ede743d (06:07 to 06:57): only the ECO stamp had
+changed, and the ECO's ``6_1_fill.odb`` and the final ``6_final.def``
+equal those of 964f0ca byte for byte (``cmp``), so the base's sign-off
+above is that of the release's code.
 ECO trials on run 19's layout
 =============================
 
