@@ -169,7 +169,7 @@ $(STAMPS)/detail_route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call write_stamp,routing,$(STAMPS)/global_route)
 
 $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
-	$(call write_stamp,finishing,$(STAMPS)/detail_route)
+	$(call write_stamp,finishing,$(STAMPS)/detail_route flow/final_report_ir.tcl)
 
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
 	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML) $(ECO_FILES),$(ECO_VARS))

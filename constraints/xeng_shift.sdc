@@ -52,9 +52,9 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # rst_n reaches the APB side's core-reset flag (u_regs/u_core_flag and the
 # flag synchroniser) as a clk-timed input whose shift budget is 8 ns, 20% of
-# the shift period, which a 7.5 ns bound can never hold. Its bound here is
-# the shift period less that budget (32 ns); in func the budget is 1.5 ns
-# and the 7.5 ns bound above applies.
+# the 40 ns shift period, which a 7.5 ns bound can never hold. Its bound
+# here is the shift period less that budget (40 - 8 = 32 ns). In func its
+# budget is 3.75 ns and the 7.5 ns bound between the clocks applies.
 set_max_delay 32.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 # The synchronisers' first stages sample a foreign clock's signal, so a
 # hold check against that clock has no meaning there.

@@ -62,7 +62,10 @@ Port budgets
 Every port delay counts from the mean arrival of its clock at the registers
 (``at_mean_arrival`` of the sign-off kit's ``sdc.tcl``), so that the budgets
 stay right after the tree is built. Before the tree this is the plain clock
-edge. The minimum delay of every port is 0.
+edge. The minimum delay of every port is 0. The hand-off views carry each
+mode's SDC once for every corner, with that reference written out as a
+register clock pin, so that they read without the sign-off kit
+(integration document, "Views").
 
 .. list-table::
    :header-rows: 1

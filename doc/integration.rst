@@ -117,6 +117,10 @@ release table; the chip's grid from the pads to the landings may take the
 rest of the 3%. The flow's own vectorless analysis at the slow corner, a
 harsher case than sign-off's workload at typical, read 0.62% VDD and
 0.54% VSS on run 13's placement with these landings (power grid record).
+The flow's final report prints a figure of its own, fed over every strap
+and with Metal1 at the wire estimates' resistance (10.27% VDD and 6.38%
+VSS on run 20's base layout), and its log says beside each figure that it
+is not the slice's drop (``flow/final_report_ir.tcl``).
 
 Test
 ====
@@ -148,8 +152,8 @@ database named by ``VIEWS_ODB`` (by default the ECO variant's
 extracts from that layout (``VIEWS_SPEF_DIR``, by default
 ``build/signoff/xeng/parasitics/``). It builds neither, so ``make gds`` and
 a sign-off run that includes ``parasitics`` must come first. The views are
-never committed. ``scripts/write_views.sh`` does the work, one OpenROAD
-session at a time for each corner, and takes about a minute on three
+never committed. ``scripts/write_views.sh`` does the work in OpenROAD
+sessions of one corner each, and takes about four minutes on three
 threads.
 
 .. list-table::
@@ -175,8 +179,9 @@ threads.
      - ``xeng_<corner>.spef``
      - the sign-off extraction, copied
    * - constraints
-     - ``xeng_func.sdc``, ``xeng_shift.sdc``
-     - ``constraints/``, copied
+     - ``xeng_func_<corner>.sdc``, ``xeng_shift_<corner>.sdc``
+     - ``constraints/``, with the budgets' reference written out for the
+       corner (see Constraints)
    * - summary
      - ``views.txt``
      - insertion delay of each clock at each corner, file sizes
@@ -197,7 +202,7 @@ lines, because ``write_timing_model`` counts a port's driving cell into
 every arc and the chip applies its own drivers and on-chip variation to
 the views. With the SDC as it stands, the slow view's clock-to-output and
 clock-tree arcs were 0.107 ns longer (run 13d). There is no view of scan shift mode, so shift
-timing at the chip needs the netlist and SPEF.
+timing at the chip needs the netlist, the SPEF and the shift SDC.
 
 The tree builder escapes the slash in 1,638 instance and net names that it
 derives under a kept module, and the sign-off extraction writes them with
@@ -211,10 +216,111 @@ database, each Liberty must be named after its corner and have the same
 212 ports, and every entry of the clock-to-output tables of
 ``m_axis_tdata[0]`` must rise from fast to typical to slow. Each SPEF must
 be of ``xeng``, and ``views.txt`` must give both clocks at the three
-corners, rising from fast to slow. The script then breaks three copies of
+corners, rising from fast to slow. The script then breaks five copies of
 the folder (the slow Liberty in place of the fast one, one LEF pin
-removed, an empty SPEF) and fails unless the check fails on each of them
-for that reason.
+removed, an empty SPEF, and the two SDC faults of the next section) and
+fails unless the check fails on each of them for that reason.
+
+Constraints
+-----------
+
+The project's mode SDCs count every port budget from the mean arrival of
+the port's clock at the registers, through ``at_mean_arrival`` of the
+sign-off command's own ``sdc.tcl``, which the chip's tools do not have.
+That procedure picks the register clock pin whose arrival lies nearest the
+mean and returns ``-clock CLOCK -reference_pin PIN``, and the pin can
+differ from corner to corner. The views therefore carry one SDC for each
+mode and corner (six files), each the mode's SDC line for line with the
+procedure's answer for that corner written in and the clocks propagated.
+Drivers, loads, derates, case analysis and exceptions are as sign-off
+reads them. On run 20's base layout the pins are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - ``acc_q[14]$_DFF_PN0_/CLK``
+     - ``u_col_fft/u_dft/g_pol[0].s_o_re[18]$_DFF_PN0_/CLK``
+     - ``u_transpose/cr_lo[9]$_DFF_PN0_/CLK``
+   * - ``pclk``
+     - ``u_regs/apb_prdata[11]$_DFFE_PN0P_/CLK``
+     - the same
+     - the same
+
+Each SDC belongs to its own corner's SPEF and the views' netlist, and
+reads in plain OpenSTA as follows::
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_verilog xeng.v
+   link_design xeng
+   read_spef xeng_slow_1p08V_125C.spef
+   read_sdc xeng_func_slow_1p08V_125C.sdc
+
+A tool that cannot take a reference pin inside the block can count the
+budgets from the clock port instead, adding the insertion delay of the
+Clocks table to each. That differs from sign-off by the reference pin's
+distance from the mean and by the port's driver, so only the
+reference-pin form is checked.
+
+``make views`` reads each mode's SDC as sign-off does, on the final
+database with the corner's SPEF, and keeps the worst setup and hold slack
+of every data port (recovery, removal and path delays included). It then
+reads each hand-off SDC in a plain ``sta`` session on the views' netlist,
+Liberty and SPEF alone (``scripts/views_sdc_check.tcl``) and fails where a
+port's slack differs by more than 1 ps, where a port is timed in one
+session and not the other, or where the SDC sources a file or names the
+helper. The last is checked on the text, because on this machine a
+``source`` of the helper would still succeed. The two broken copies are
+the functional SDC at slow replaced by ``constraints/xeng_func.sdc``
+(``sources a file``) and the same SDC with its reference pins removed
+(2.619 ns off). ``views.txt`` lists the worst port slacks. On run 20's
+base database and SPEF (release 1.0) the two sessions gave the same slack
+to 0.1 ps at every port, mode and corner, and the worst figures below are
+those of run 20's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - inputs, setup (ns)
+     - inputs, hold (ns)
+     - outputs, setup (ns)
+     - outputs, hold (ns)
+   * - ``func``, slow
+     - 0.336
+     - 0.248
+     - 0.917
+     - 0.357
+   * - ``func``, typical
+     - 1.692
+     - 0.110
+     - 1.969
+     - 0.206
+   * - ``func``, fast
+     - 2.357
+     - 0.027
+     - 2.582
+     - 0.116
+   * - ``shift``, slow
+     - 20.430
+     - 0.248
+     - 29.167
+     - 0.357
+   * - ``shift``, typical
+     - 21.743
+     - 0.110
+     - 30.219
+     - 0.206
+   * - ``shift``, fast
+     - 22.466
+     - 0.027
+     - 30.832
+     - 0.116
 
 Blanking revision
 =================

@@ -189,3 +189,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # finishing
 # Filler cells only: the kit's decap cells are left out.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The final report's IR figure gets a note that it is not the project's.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_ir.tcl

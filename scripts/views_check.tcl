@@ -23,9 +23,9 @@ proc text_of {file} {
 }
 
 # Every view present
-set files {xeng.gds xeng.lef xeng.v xeng_pg.v xeng_func.sdc xeng_shift.sdc views.txt}
+set files {xeng.gds xeng.lef xeng.v xeng_pg.v views.txt}
 foreach corner $corners {
-  lappend files xeng_$corner.lib xeng_$corner.spef
+  lappend files xeng_$corner.lib xeng_$corner.spef xeng_func_$corner.sdc xeng_shift_$corner.sdc
 }
 foreach file $files {
   set path [file join $dir $file]
@@ -171,9 +171,11 @@ foreach corner $corners {
   }
 }
 foreach mode {func shift} {
-  set path [file join $dir xeng_$mode.sdc]
-  if {[file exists $path] && [file size $path] > 0 && ![regexp {create_clock -name clk } [text_of $path]]} {
-    fail "xeng_$mode.sdc creates no clk"
+  foreach corner $corners {
+    set path [file join $dir xeng_${mode}_$corner.sdc]
+    if {[file exists $path] && [file size $path] > 0 && ![regexp {create_clock -name clk } [text_of $path]]} {
+      fail "xeng_${mode}_$corner.sdc creates no clk"
+    }
   }
 }
 
