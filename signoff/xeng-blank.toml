@@ -13,6 +13,16 @@ synth = "build/flow-blank/results/ihp-sg13g2/xeng/base/1_2_yosys.v"
 odb = "build/flow-blank/results/ihp-sg13g2/xeng/$variant/6_final.odb"
 gds = "build/flow-blank/results/ihp-sg13g2/xeng/$variant/6_final.gds"
 
+# Power and area recovery: sign-off's power at typical on the workload, and
+# the cell area of release 1.0 as a bound
+[[goal]]
+figure = "power_mw"
+max = 62.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 679545.0
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
