@@ -46,6 +46,18 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 
+# The ECO's steps for both revisions, each acting only where its figure is
+# over: repeaters where a clock pin is over 0.14 ns (the clock report's
+# bar is 0.150 ns; run 19: 10 pins, worst 0.279 ns), the SRAM branch
+# delayed where its offset is over 0.68 ns (bar 0.7 ns; run 19: 0.707 ns),
+# weak drivers of long nets on paths under 0.3 ns mended before the setup
+# repair (run 19: -0.153 ns behind an sg13g2_xnor2_1 into 72 fF), and reset
+# pins taken off hold delay cells (run 19: -0.572 ns at u_regs/u_core_flag
+# behind a 0.80 ns delay cell on rst_n). They came with the blanking
+# revision's tree of sg13g2_buf_8 and sg13g2_buf_4, which both revisions
+# now build.
+ECO_STEPS := ECO_CLOCK_SLEW=0.14 ECO_SRAM_OFFSET_MAX=0.68 ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1
+
 # What the blanking revision sets in place of the base's floorplan, pin,
 # macro, row and grid scripts
 ifeq ($(REV),blank)
@@ -58,17 +70,10 @@ REV_VARS := VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" FROZEN_DEF=$(FROZEN_D
 # The revision's tree stage keeps run 14c's clock slew repair, without the
 # buffers on routes round the strips: at 57% utilisation its rows could
 # not take them (run 15: the tree stage's legalisation moved cells up to
-# 313 um after repair and left -6.73 ns, against -0.05 ns in run 14c)
-# Its tree is built of sg13g2_buf_8 and, at the sinks, sg13g2_buf_4: with
-# the stock choice of sg13g2_buf_16 for the root of each of its 95 gated
-# trees and every level under it, the tree held 1,241 sg13g2_buf_16 of
-# 56,292 um^2, 8% of the cells after the tree stage, and global routing
-# did not converge (run 17: 1,506 overflows). With the smaller buffers the
-# cells took 27,000 um^2 less, the tree stage ended at -0.03 ns and the
-# first global route came to 15 overflows after 20 rounds (blank trial 19f).
-# CTS_ARGS replaces the flow's CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so
-# both are given again as flags.
-TREE_VARS := CLOCK_SPLIT_UM=100000 CLOCK_SLEW_NS=0.12 CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4"
+# 313 um after repair and left -6.73 ns, against -0.05 ns in run 14c).
+# The ECO's repeaters (ECO_CLOCK_SLEW) mend the routed pins that end over
+# the bar instead.
+TREE_VARS := CLOCK_SPLIT_UM=100000
 # Its global placement caps the density that the routability loop may
 # raise: uncapped it ended at a target of 0.889 (base 0.795), and the tree
 # stage's legalisations then had no room (run 15). With the cap at 0.80
@@ -103,17 +108,11 @@ ROUTE_VARS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_blank.tcl \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose" \
   SKIP_ANTENNA_REPAIR=1 SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=
 ROUTE_FILES := flow/grt_blank.tcl
-# The ECO's incremental routes take the same settings (flow/eco.tcl), and
-# its revision steps are on: repeaters where a clock pin is over 0.14 ns
-# (the clock report's bar is 0.150 ns; run 19: 10 pins, worst 0.279 ns),
-# the SRAM branch delayed where its offset is over 0.68 ns (bar 0.7 ns;
-# run 19: 0.707 ns), weak drivers of long nets on paths under 0.3 ns mended
-# before the setup repair (run 19: -0.153 ns behind an sg13g2_xnor2_1
-# into 72 fF), and reset pins taken off hold delay cells (run 19: -0.572 ns
-# at u_regs/u_core_flag behind a 0.80 ns delay cell on rst_n)
-ECO_VARS := ECO_GRT_TCL=$(CURDIR)/flow/grt_blank.tcl ECO_CLOCK_SLEW=0.14 ECO_SRAM_OFFSET_MAX=0.68 \
-  ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1
+# The ECO's incremental routes take the same settings (flow/eco.tcl).
+ECO_VARS := ECO_GRT_TCL=$(CURDIR)/flow/grt_blank.tcl $(ECO_STEPS)
 ECO_FILES := flow/grt_blank.tcl flow/grt_pre_blank.tcl
+else
+ECO_VARS := $(ECO_STEPS)
 endif
 
 .PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE

@@ -112,10 +112,7 @@ export SCAN_CHAINS        = 8
 # off the clock net before the tree (cts_pre.tcl) and get their own branch
 # after it (sram_clock.tcl); the post-tree hook then sets ::clock_tree_built,
 # sources the flow SDC again so that port budgets count from the tree, and
-# repairs setup and hold at both corners. Leaves obey IHP's fanout limit of
-# 8; buffers 200 um apart on the trunks took the registers' mean insertion
-# from 2.62 to 2.08 ns at the slow corner against 100 um (tree trials in the
-# clock tree record).
+# repairs setup and hold at both corners.
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 # Registers of one clock gate more than this far apart are split into
 # groups, each under its own copy of the gate (flow/clock_gates.tcl).
@@ -124,11 +121,12 @@ export CLOCK_GATE_CELL    = sg13g2_slgcp_1
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
 # After the tree, clock nets whose load slew at the slow corner is over
 # CLOCK_SLEW_NS on the fitted estimates get their loads grouped by place
-# under new buffers (flow/clock_slew.tcl). 0.10 ns leaves 50 ps under the
-# specification's 150 ps for the difference between the estimates and the
-# routed extraction: with 0.12, tree trial 15's global route read two pins
-# at 0.151 ns that the placement estimate had under the bar.
-export CLOCK_SLEW_NS      = 0.10
+# under new buffers (flow/clock_slew.tcl). The routed pins that end over
+# the specification's 150 ps are the ECO's (ECO_CLOCK_SLEW in the
+# Makefile): with 0.12 ns here, tree trial 15's global route read two pins
+# at 0.151 ns, and in run 20 the ECO's repeaters mended the blanking
+# revision's routed pins over 0.14 ns from a tree built at 0.12 ns.
+export CLOCK_SLEW_NS      = 0.12
 export CLOCK_GROUP_UM     = 60
 export CLOCK_NEAR_UM      = 100
 export CLOCK_SLEW_ROUNDS  = 10
@@ -144,7 +142,7 @@ export CLOCK_LONG_UM      = 300
 # CLOCK_LONG_CELL on the way (flow/clock_slew.tcl; run 14: 25 tree pins
 # over the bar, all behind wires routed about 1,000 um round a strip row).
 export CLOCK_SPLIT_UM     = 400
-export CLOCK_LONG_CELL    = sg13g2_buf_16
+export CLOCK_LONG_CELL    = sg13g2_buf_8
 export CLOCK_FANOUT_MAX   = 8
 # Port registers (D from or Q to a data port matching CLOCK_PORT_PATTERN)
 # clocked more than CLOCK_PORT_SKEW_NS before their clock's mean register
@@ -167,8 +165,21 @@ export SRAM_SPREAD_NS     = 0.08
 # the sign-off offset in the 0.4 to 0.7 ns window for losses of 0.1 to
 # 0.3 ns.
 export SRAM_OFFSET_FINAL_NS = 0.80
+# The tree's cells by level: sg13g2_buf_8 at the root of each tree and on
+# its trunks, 400 um apart, and sg13g2_buf_4 over each cluster of at most 8
+# sinks, IHP's fanout limit. The builder's own choice of sg13g2_buf_16 at
+# every level drew 16.2 mW of release 1.0's 23.6 mW of clock power (run
+# 21). On release 1.0's placement, buffers 400 um apart gave 1,559 tree
+# nets and a mean register insertion of 2.64 ns at slow on the estimates,
+# against 1,705 nets and 2.89 ns at 200 um (trials 22f2 and 22a, clock tree
+# record).
+# CTS_ARGS replaces the flow's CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so
+# both are given as flags.
 export CTS_CLUSTER_SIZE   = 8
-export CTS_BUF_DISTANCE   = 200
+export CTS_BUF_DISTANCE   = 400
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repair never clones gates: cloning copied clock gates, whose copies then
 # drove gated trees across the corridors (run 09's clock-pin slew).
