@@ -518,7 +518,9 @@ synchroniser.
 
 Clock gates (``xeng_clock_gate``, ``sg13g2_slgcp_1``) stop the row engine,
 column engine and power lanes, and the readout, while they have no work, and
-the APB holding registers except when a request starts.
+the APB holding registers except when a request starts. Each accumulator
+SRAM's output registers (``acc_q``) load only in the cycle after a read of
+that SRAM, the cycle in which its word is valid.
 
 Blanking revision
 =================

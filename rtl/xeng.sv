@@ -368,11 +368,31 @@ module xeng #(
   end
 
   // SRAM output registers
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      acc_q <= '0;
-    end else begin
-      acc_q <= acc_a_rdata;
+  // Each SRAM's registers load only at the end of the cycle after a read of
+  // that SRAM. The lanes and the readout use the word in the next cycle
+  // alone, so holding it at other times changes nothing that they see.
+  for (genvar s = 0; s < 2; s++) begin : g_output_set
+    for (genvar b = 0; b < 4; b++) begin : g_output_bank
+      logic read_done;
+      logic clk_output;
+
+      always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          read_done <= 1'b0;
+        end else begin
+          read_done <= acc_a_en[s][b];
+        end
+      end
+
+      xeng_clock_gate u_gate (.clk(clk), .enable(read_done), .test_mode(test_mode), .gclk(clk_output));
+
+      always_ff @(posedge clk_output or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          acc_q[s][b] <= '0;
+        end else begin
+          acc_q[s][b] <= acc_a_rdata[s][b];
+        end
+      end
     end
   end
 
