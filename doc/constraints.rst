@@ -318,9 +318,11 @@ up to 0.17 ns on the spread). On run 13d's placement three registers were
 balanced and the earliest port register came within 0.273 ns of the mean.
 
 Every clock net keeps at most 8 loads, the Liberty limit, and a clock net
-that reaches farther than 300 um gets an ``sg13g2_buf_16`` driver: run
+that reaches farther than 300 um gets a ``CLOCK_LONG_CELL`` driver: run
 13d's slowest routed clock nets were 300 to 470 um long behind
-``sg13g2_buf_8`` buffers of the slew repair.
+``sg13g2_buf_8`` buffers of the slew repair. Release 1.0 took
+``sg13g2_buf_16`` for it, and release 1.1 ``sg13g2_buf_8`` (see "Clock
+tree" below).
 
 Distances in the tree stage run along the route that a clock wire can
 take. The SRAMs obstruct Metal1 to Metal4, and Metal5 runs east to west,
@@ -332,7 +334,7 @@ the placement estimate and about 1,000 um routed with 0.2 to 0.3 pF of
 wire, and the SRAM branch's leaf for channel C1's west strip, fed across
 two strip rows, arrived 0.25 ns after the others. The estimate ignores the
 strips, so it read all of them short. A load farther than ``CLOCK_SPLIT_UM``
-(400 um) along its route therefore gets an ``sg13g2_buf_16`` on the way: at
+(400 um) along its route therefore gets a ``CLOCK_LONG_CELL`` on the way: at
 the gap's mouth on the load's side where the route goes round a strip,
 else at the mouth on the driver's side, else halfway; a point less than
 ``CLOCK_NEAR_UM`` from either end is skipped, so that a buffer legalised
@@ -342,11 +344,11 @@ run 14's placement this added 277 buffers to the register tree and 7 to
 the SRAM branch in four rounds (tree trial 15), and with the slew repair's
 bar at 0.10 ns (``CLOCK_SLEW_NS``) 355 and 7 (run 15).
 
-The blanking revision's tree stage keeps run 14c's slew repair (no split,
-``CLOCK_SLEW_NS`` 0.12, set by ``TREE_VARS`` in the Makefile). At 57% of
-the core less the macros, its rows could not take the split's buffers:
-in run 15 the legalisations after the tree stage's repairs moved cells up
-to 313 um and left -6.73 ns.
+The blanking revision's tree stage has no split (``TREE_VARS`` in the
+Makefile). At 57% of the core less the macros, its rows could not take
+the split's buffers: in run 15 the legalisations after the tree stage's
+repairs moved cells up to 313 um and left -6.73 ns. Its routed pins over
+the bar get the ECO's repeaters instead ("The ECO's modes").
 
 The revision's tree is also built of smaller buffers. The tree builder
 picks ``sg13g2_buf_16`` for the root of each gated tree and every level
@@ -359,8 +361,8 @@ distance). On run 17's placement that took 26,913 um^2 off the cells and
 the tree stage from -0.35 ns to -0.03 ns, its worst clock load slew at the
 slow corner on the fitted estimates from 0.130 to 0.142 ns, and the first
 global route from 1,506 overflows to 32 (blank trial 19f, runs record
-"Run 19"). The base keeps the stock choice, with which
-it is signed off.
+"Run 19"). Release 1.0's base kept the stock choice. Release 1.1 builds
+both revisions' trees this way (see "Clock tree" below).
 
 After each timing repair of the tree stage, chains of four or more
 ``rebuffer*`` cells in series are removed and repair runs once more

@@ -635,5 +635,61 @@ proc ::clock_slew::balance_ports {} {
   return $added
 }
 
+# Leaf buffers of CLOCK_LEAF_CELL
+# The tree builder clusters only the ungated registers of a clock under
+# its sink buffer, and gives the leaves of every other tree (the gated
+# ones, and the register groups of flow/clock_regions.tcl) its tree
+# buffer. A buffer that drives registers alone is given the smaller
+# CLOCK_LEAF_CELL, and keeps it where its registers' slew on the
+# estimates stays within CLOCK_SLEW_NS. Returns the number of buffers
+# changed.
+proc ::clock_slew::leaves {} {
+  variable block
+  if {![info exists ::env(CLOCK_LEAF_CELL)] || $::env(CLOCK_LEAF_CELL) eq ""} {
+    return 0
+  }
+  set small [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+  if {$small eq "NULL"} {
+    error "clock_slew: no master $::env(CLOCK_LEAF_CELL)"
+  }
+  set limit [expr {double($::env(CLOCK_SLEW_NS))}]
+  set swapped {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match "sram_clk_*" [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match "sg13g2_buf_*" [$master getName]] || $master eq $small} continue
+    set count 0
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+      incr count
+      if {![string match "*dfr*" [[[$iterm getInst] getMaster] getName]]} {
+        set registers 0
+        break
+      }
+    }
+    if {!$registers || $count == 0 || $count > $::env(CLOCK_FANOUT_MAX)} continue
+    $inst swapMaster $small
+    lappend swapped [list $inst $master $net]
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach entry $swapped {
+    lassign $entry inst master net
+    lassign [::clock_slew::loads $net] worst loads
+    if {$worst > $limit} {
+      $inst swapMaster $master
+    } else {
+      incr kept
+    }
+  }
+  utl::info FLW 962 [format "clock_slew: %d of %d leaf buffers to %s" $kept [llength $swapped] [$small getName]]
+  return $kept
+}
+
 set_propagated_clock [all_clocks]
-set total [::clock_slew::repair tree]
+set total [::clock_slew::leaves]
+incr total [::clock_slew::repair tree]

@@ -118,6 +118,14 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 # groups, each under its own copy of the gate (flow/clock_gates.tcl).
 export CLOCK_GATE_SPAN_UM = 250
 export CLOCK_GATE_CELL    = sg13g2_slgcp_1
+# The ungated registers are grouped the same way, each group under an
+# sg13g2_buf_8 at its centre (flow/clock_regions.tcl), so that the tree
+# builder builds a tree within each group and balances the groups as it
+# balances gated trees. On release 1.0's placement 250 um gave 27 groups,
+# a register insertion spread of 0.72 ns at slow on the estimates against
+# 1.40 ns without groups, and the lowest power of 150, 250 and 400 um
+# (trials 22r2, 22r3, 22r4 and 22f2, clock tree record).
+export CLOCK_REGION_SPAN_UM = 250
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
 # After the tree, clock nets whose load slew at the slow corner is over
 # CLOCK_SLEW_NS on the fitted estimates get their loads grouped by place
@@ -132,6 +140,13 @@ export CLOCK_NEAR_UM      = 100
 export CLOCK_SLEW_ROUNDS  = 10
 export CLOCK_SLEW_CELL    = sg13g2_buf_8
 export CLOCK_SLEW_GATE_CELL = sg13g2_buf_4
+# Before the slew repair, every buffer that drives registers alone is given
+# CLOCK_LEAF_CELL where their slew stays within CLOCK_SLEW_NS: the builder
+# clusters only the ungated registers of a clock under its sink buffer and
+# ends every other tree in its tree buffer. On release 1.0's placement 533
+# of 542 leaves took sg13g2_buf_4, and the tree stage's power estimate fell
+# by 1.5 mW (trials 22r and 22r2).
+export CLOCK_LEAF_CELL    = sg13g2_buf_4
 # Clock nets reaching farther than CLOCK_LONG_UM get a CLOCK_LONG_CELL
 # driver (run 13d's slowest routed clock nets were 300 to 470 um long
 # behind a sg13g2_buf_8), and no clock net keeps more than

@@ -23,3 +23,6 @@ if {[llength $::sram_clock_pins] != 20} {
 puts "cts_pre: detached [llength $::sram_clock_pins] SRAM clock pins from clk"
 
 source [file join [file dirname [info script]] clock_gates.tcl]
+if {[info exists ::env(CLOCK_REGION_SPAN_UM)] && $::env(CLOCK_REGION_SPAN_UM) ne ""} {
+  source [file join [file dirname [info script]] clock_regions.tcl]
+}
