@@ -16,6 +16,20 @@ if {[info commands ::grt_global_route] eq ""} {
   }
 }
 
+# The antenna repair routes its diodes' nets again on the same global
+# routing. Where that routing ended with overflow, its guides are marked
+# congested and the next detailed route stops (DRT-0352: run 23's ECO, after
+# 18 diodes), so the repair is given -allow_congestion too.
+if {[info commands ::grt_repair_antennas] eq ""} {
+  rename ::repair_antennas ::grt_repair_antennas
+  proc ::repair_antennas {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::grt_repair_antennas {*}$args]
+  }
+}
+
 # The clock tree's non-default rules come off every net. With them, an
 # incremental route that met overflow took them off one clock net at a time
 # and routed again after each (GRT-0273), and run 19's global route stage
