@@ -48,15 +48,17 @@ RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 
 # The ECO's steps for both revisions, each acting only where its figure is
 # over: repeaters where a clock pin is over 0.14 ns (the clock report's
-# bar is 0.150 ns; run 19: 10 pins, worst 0.279 ns), the SRAM branch
-# delayed where its offset is over 0.68 ns (bar 0.7 ns; run 19: 0.707 ns),
+# bar is 0.150 ns; run 19: 10 pins, worst 0.279 ns), the earliest SRAM
+# leaf delayed where the SRAM pins spread over 0.08 ns (bar 0.1 ns; run 23:
+# 0.144 ns), the SRAM branch delayed where its offset is over 0.68 ns (bar
+# 0.7 ns; run 19: 0.707 ns),
 # weak drivers of long nets on paths under 0.3 ns mended before the setup
 # repair (run 19: -0.153 ns behind an sg13g2_xnor2_1 into 72 fF), and reset
 # pins taken off hold delay cells (run 19: -0.572 ns at u_regs/u_core_flag
 # behind a 0.80 ns delay cell on rst_n). They came with the blanking
 # revision's tree of sg13g2_buf_8 and sg13g2_buf_4, which both revisions
 # now build.
-ECO_STEPS := ECO_CLOCK_SLEW=0.14 ECO_SRAM_OFFSET_MAX=0.68 ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1
+ECO_STEPS := ECO_CLOCK_SLEW=0.14 ECO_SRAM_SPREAD_MAX=0.08 ECO_SRAM_OFFSET_MAX=0.68 ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1
 
 # What the blanking revision sets in place of the base's floorplan, pin,
 # macro, row and grid scripts

@@ -385,6 +385,43 @@ stage rebuilt from run 17's placed database gives the same cells at the same
 places as run 17's (trial 19, compared instance by instance), so the base's
 signed-off layout stands.
 
+Clock tree
+==========
+
+Both revisions build the core clock's tree the same way, from the
+floorplan's groups of registers rather than from one tree over the die.
+Its levels, from the ``clk`` port down:
+
+.. csv-table::
+   :header: Level,Cell,Placed,Set by
+   :widths: auto
+
+   root tree,``sg13g2_buf_8``,"by the tree builder, trunk buffers 400 um apart",``CTS_ARGS``
+   clock gates,``sg13g2_slgcp_1``,"at the centre of their registers, one copy for each group no wider than 250 um",``flow/clock_gates.tcl``
+   register groups,``sg13g2_buf_8``,"at the centre of each group of ungated registers no wider than 250 um",``flow/clock_regions.tcl``
+   each gate's and group's tree,``sg13g2_buf_8``,by the tree builder within the group,``CTS_ARGS``
+   leaves,``sg13g2_buf_4``,over at most 8 registers,"``CTS_ARGS``, ``CLOCK_LEAF_CELL``"
+
+The builder balances the gates' and the groups' trees against each other
+with delay buffers on the root tree, as it balances any gated tree. A
+group no wider than 250 um lies within one band, channel or corridor, so
+none of its nets crosses a strip row, which no vertical wire crosses. Only
+the root tree's nets reach across the strips, through the spine and the
+corridors. The slew repair (``flow/clock_slew.tcl``) then works to 0.12 ns
+on the estimates: a gate gets a buffer beside it, the loads of a net over
+the bar are grouped under new ``sg13g2_buf_8``, and in the base a load
+farther than 400 um along its route gets an ``sg13g2_buf_8`` on the way
+(see "Register skew"). The SRAM branch follows as before ("SRAM clock
+branch"), and the ECO adds a repeater where a routed pin is over 0.14 ns
+("The ECO's modes").
+
+Release 1.0's trees were built over the whole die. The base took the
+builder's ``sg13g2_buf_16`` at every level, 1,175 cells drawing 16.2 mW of
+its 23.6 mW of clock power, and its slew repair added 364 cells and
+5.9 mW, most of them on routes round the strips (run 21). The registers'
+arrivals spread over 1.05 ns at slow. The tree trials of run 22 gave the
+cells and the groups above.
+
 The ECO's modes
 ===============
 
@@ -407,8 +444,9 @@ the path at +0.273 ns and puts no delay cell on ``rst_n`` (trial 20e), and
 sign-off read +0.264 ns in run 20. The base's ECO runs the same code; with
 it, run 20's base ECO wrote the same database as run 17's, byte for byte.
 
-The blanking revision's ECO also has four steps of its own, switched on by
-``ECO_VARS`` in the Makefile (the base sets none):
+The ECO has five more steps, switched on for both revisions by
+``ECO_STEPS`` in the Makefile. They came with the blanking revision's
+tree, and release 1.0's base ran without them:
 
 * ``ECO_CLOCK_SLEW`` 0.14 ns: clock pins over it get a repeater of their
   driver's size, one per group of far pins, placed where the tree stage
@@ -420,6 +458,12 @@ The blanking revision's ECO also has four steps of its own, switched on by
   the driver to the repeater is still over 400 um (the tree stage's
   ``CLOCK_SPLIT_UM``), a second repeater goes on the way. Run 20: 8
   repeaters, worst tree pin 0.143 ns at slow.
+* ``ECO_SRAM_SPREAD_MAX`` 0.08 ns: while the SRAM clock pins' arrivals at
+  slow spread over it, an ``sg13g2_buf_2`` goes in at the input of the
+  driver of the earliest pin, which delays that leaf's SRAMs alone. In run
+  23 the routed base's SRAM leaves came apart after the tree stage had
+  balanced them on the estimates: the l0 and l2 accumulators arrived
+  0.125 ns before the rest, a spread of 0.144 ns against the 0.1 ns bar.
 * ``ECO_SRAM_OFFSET_MAX`` 0.68 ns: while the SRAM branch's offset before
   the registers' mean is over it, an ``sg13g2_buf_2`` goes in at the input
   of the branch's trunk. With three corners loaded, the offset is taken

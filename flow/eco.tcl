@@ -16,6 +16,7 @@
 #   ECO_TRIAL                 1: stop before detailed routing, write nothing
 # Steps that a revision switches on (the base sets none):
 #   ECO_CLOCK_SLEW            ns: clock pins over it get a repeater
+#   ECO_SRAM_SPREAD_MAX       ns: earliest SRAM clock leaf delayed while the spread is over it
 #   ECO_SRAM_OFFSET_MAX       ns: SRAM clock branch delayed while over it
 #   ECO_WEAK_SLACK            ns: weak drivers of long nets on paths under it
 #   ECO_RESET_SPLIT           1: reset pins moved off hold delay cells
@@ -376,18 +377,72 @@ proc eco_sram_offset {} {
   return [expr {$regs / $nregs - $srams / $nsrams}]
 }
 set sram_pushed 0
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins $iterm
+    }
+  }
+}
+
+# The SRAM branch's spread (ECO_SRAM_SPREAD_MAX, ns; unset: no step)
+# The SRAM clock pins must arrive within 0.1 ns of each other at slow in
+# mode func (constraints document, "SRAM clock branch"). The tree stage
+# balances the branch's leaves on the estimates, and in run 23 the routed
+# base's leaves came apart: the l0 and l2 accumulators arrived 0.125 ns
+# before the rest (spread 0.144 ns). While the spread is over
+# ECO_SRAM_SPREAD_MAX, an sg13g2_buf_2 goes in at the input of the driver
+# of the earliest SRAM clock pin, which delays that leaf's SRAMs alone, up
+# to three times. This comes before the offset step, which moves every
+# SRAM pin together.
+proc eco_sram_arrivals {pins} {
+  set arrivals {}
+  foreach iterm $pins {
+    set pin [eco_sta_pin $iterm]
+    if {$pin eq ""} {
+      error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set t [eco_clock_arrival $pin]
+    if {$t eq ""} {
+      error "eco: no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list $iterm $t]
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+if {[eco_env ECO_SRAM_SPREAD_MAX] ne ""} {
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [eco_sram_arrivals $sram_clock_pins]
+    set early [lindex $arrivals 0]
+    set spread [expr {[lindex $arrivals end 1] - [lindex $early 1]}]
+    puts [format "eco: SRAM clock spread %.3f ns at slow" $spread]
+    if {$spread <= $::env(ECO_SRAM_SPREAD_MAX)} break
+    set leaf [[[lindex $early 0] getNet] getFirstOutput]
+    if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+      error "eco: no buffer drives [[[lindex $early 0] getInst] getName]'s clock"
+    }
+    set driver [$leaf getInst]
+    set in [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    set pin [eco_sta_pin [$driver findITerm A]]
+    $in setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clk_eco_buf_$sram_pushed -net_name sram_clk_eco_net_$sram_pushed
+    $in setDoNotTouch 1
+    set new [eco_load_net $pin]
+    $new setSigType CLOCK
+    $new setDoNotTouch 1
+    puts "eco: [eco_driver_name $new] sg13g2_buf_2 ahead of [$driver getName], the leaf of [[[lindex $early 0] getInst] getName]"
+    incr sram_pushed
+  }
+}
+
 if {[eco_env ECO_SRAM_OFFSET_MAX] ne ""} {
   # The trunk: walking up from an SRAM clock pin, the last driver whose net
   # reaches every SRAM clock pin
-  set sram_clock_pins {}
-  foreach inst [$block getInsts] {
-    if {![$inst isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
-        lappend sram_clock_pins $iterm
-      }
-    }
-  }
   proc eco_reaches {net targets depth} {
     set found 0
     foreach iterm [$net getITerms] {
