@@ -330,3 +330,66 @@ has its record beside this file.
      - 28 (revision, global route)
      - 0
      - base 40,577 cells, 668,115 um^2; revision 42,815 cells, 679,545 um^2
+   * - 21 power breakdown of run 20's layouts
+     - 2
+     - analysis of run 20's sign-off (no flow run)
+     -
+     -
+     -
+     -
+     -
+     - base 75.2 mW, revision 65.4 mW at typical
+   * - 22a to 22f2 tree trials, attempt 1 (cells by level)
+     - 2
+     - tree stage from run 20's placement
+     - 0.00 (22a, base) to -0.04 (22f2, revision); 22c revision -1.89
+     - -0.06 at worst (22c to 22f2 excepted)
+     - +0.05
+     - not routed
+     - not routed
+     - estimate 65.8 mW base, 65.1 mW revision (22f2); spread 1.40 and 1.46 ns
+   * - 22g, 22h tree trials, gated trees left to the slew repair
+     - 2
+     - tree stage from run 20's placement
+     - -0.70 (22g), -0.04 (22h)
+     - -8.60 (22g)
+     - +0.03, +0.04
+     - not routed
+     - not routed
+     - estimate 68.2 and 68.0 mW base; 21 and 24 tree pins over 0.150 ns
+   * - 22r to 22r4 tree trials, attempt 2 (register groups, small leaves)
+     - 2
+     - tree stage from run 20's placement
+     - 0.00 (22r2 base), +0.01 (22r2 revision)
+     - 0.00
+     - +0.05
+     - not routed
+     - not routed
+     - estimate 63.5 mW base, 64.9 mW revision (22r2); spread 0.72 and 0.94 ns
+   * - 23 release 1.1 candidate, clean clone of e67b20c
+     - 2
+     - base: sign-off, SIGNOFF PASS xeng, clock report failed (SRAM spread 0.144 ns); revision: ECO stopped (DRT-0352)
+     - base +0.356
+     - 0
+     - base +0.051 (fast)
+     - 0 (both, global route)
+     - 0 (base)
+     - base 631,500 um^2 of cells, 63.3 mW
+   * - 24a, 25a ECO trials on copies of run 23's layouts
+     - 2
+     - 24a: revision's ECO routed after the antenna repair; 25a: base's ECO before routing
+     - +0.35 (25a, ECO estimate)
+     -
+     - +0.05 (ECO estimate)
+     -
+     - 0 (24a)
+     - SRAM spread 0.144 to 0.033 ns (25a)
+   * - 24 clean clone of 676eed9
+     - 2
+     - stopped at placement, superseded by run 25
+     -
+     -
+     -
+     -
+     -
+     -
