@@ -415,6 +415,28 @@ farther than 400 um along its route gets an ``sg13g2_buf_8`` on the way
 branch"), and the ECO adds a repeater where a routed pin is over 0.14 ns
 ("The ECO's modes").
 
+The clock nets' routing rules differ by revision. The base keeps the rule
+that the tree builder gives the nets near each tree's root: double
+spacing at the default width on Metal1 to Metal5, on 403 of its 1,718
+clock nets in run 23 (the port nets, the gates' and groups' outputs and
+the nets below each tree's root buffer), and the default rule on the rest,
+the leaves included. No net is shielded, since the flow has no shielding
+command. The blanking revision takes the rule off every clock net before
+global routing, because its incremental routes took the rules off one net
+at a time and stalled (``GRT-0273``, runs 17 and 19; ``flow/grt_blank.tcl``).
+Sign-off does not judge crosstalk, so the reason for a rule comes from the
+extraction. In run 23's typical extraction of the base, the nets without a
+rule carry 47.6% of their capacitance as coupling to other nets (12.4 pF of
+26.1 pF, three quarters of it to signal nets), and those with the rule 0.1%,
+with 0.125 fF per um in all against 0.178 fF per um (run 21's scripts on
+run 23's sign-off folder; runs record, run 23). In release 1.0's revision,
+with no rule at all, the share was 48.2% (run 21). The rule thus removes
+the clock's coupling where it is applied. Why the extraction finds no
+coupling at all on those nets, rather than a smaller share, was not
+traced. The leaves, with 42.9% coupling over 15.0 pF, are where a rule
+would gain most. They keep the default rule, as the tree builder leaves
+them; a rule on them was not tried.
+
 Release 1.0's trees were built over the whole die. The base took the
 builder's ``sg13g2_buf_16`` at every level, 1,175 cells drawing 16.2 mW of
 its 23.6 mW of clock power, and its slew repair added 364 cells and
