@@ -418,9 +418,8 @@ branch"), and the ECO adds a repeater where a routed pin is over 0.14 ns
 The clock nets' routing rules differ by revision. The base keeps the rule
 that the tree builder gives the nets near each tree's root: double
 spacing at the default width on Metal1 to Metal5, on 403 of its 1,718
-clock nets in run 23 (the port nets, the gates' and groups' outputs and
-the nets below each tree's root buffer), and the default rule on the rest,
-the leaves included. No net is shielded, since the flow has no shielding
+clock nets in run 23, none of them a leaf, and the default rule on the
+rest. No net is shielded, since the flow has no shielding
 command. The blanking revision takes the rule off every clock net before
 global routing, because its incremental routes took the rules off one net
 at a time and stalled (``GRT-0273``, runs 17 and 19; ``flow/grt_blank.tcl``).
