@@ -415,6 +415,23 @@ farther than 400 um along its route gets an ``sg13g2_buf_8`` on the way
 branch"), and the ECO adds a repeater where a routed pin is over 0.14 ns
 ("The ECO's modes").
 
+The base's routed tree of release 1.1 (run 25, the project's clock report
+on sign-off's extraction, mode func):
+
+.. csv-table::
+   :header: Corner,Register insertion mean (ns),Spread (ns),SRAM offset (ns),SRAM spread (ns),Worst tree pin (ns)
+   :widths: auto
+
+   slow,2.230,0.922,0.597,0.019,0.140
+   typical,1.383,0.558,0.375,0.014,0.094
+   fast,0.916,0.362,0.249,0.019,0.067
+
+Release 1.0's base read 2.494 ns and 1.045 ns at slow. The spread is
+above the 0.5 ns that the tree aims at, and the groups' trees are balanced
+by the tree builder alone. The route round the strips still costs the
+base 88 clock nets of 300 um or more, whose drivers draw 1.81 mW (run 23,
+against 120 nets and 4.25 mW in release 1.0; run 21's scripts).
+
 The clock nets' routing rules differ by revision. The base keeps the rule
 that the tree builder gives the nets near each tree's root: double
 spacing at the default width on Metal1 to Metal5, on 403 of its 1,718

@@ -98,5 +98,45 @@ repairs no antennas), so the stages before it should give run 23's
 databases again at the same thread counts.
 
 Run 24 started at 676eed9 and was stopped at placement when the SRAM spread
-was found. Run 25 runs at b92d826 (clone ``/var/cache/xeng-rel25/main``),
-started at 14:42.
+was found.
+
+Run 25
+======
+
+Run 25 ran at b92d826 (clone ``/var/cache/xeng-rel25/main``) from 14:42,
+with trials and a CI run beside it for its first hour. The base's ECO
+balanced the SRAM leaves as trial 25a had (0.144 to 0.033 ns at its own
+estimate, offset 0.603 ns), which shows that the base's databases up to
+the ECO were run 23's. The base then ran start to end:
+``SIGNOFF PASS xeng: 29 passed`` at 17:32 and ``make signoff: xeng pass``
+at 17:33.
+
+.. csv-table:: Base, release 1.0 (run 20) and release 1.1 (run 25)
+   :header: Figure,run 20,run 25
+   :widths: auto
+
+   power at typical on the workload (mW),75.18,63.32
+   "of it clock, registers, combinational, SRAMs (mW)","23.62, 14.47, 11.62, 25.48","13.42, 13.62, 10.80, 25.48"
+   cell area (um^2),"668,115","631,518"
+   placed cells,"40,577","40,350"
+   setup at slow / hold at fast (ns),+0.108 / +0.027,+0.357 / +0.051
+   IR drop,0.152%,0.120%
+   "register insertion at slow, mean and spread (ns)","2.494, 1.045","2.230, 0.922"
+   "register insertion at typical and fast, spread (ns)",,"0.558, 0.362"
+   "SRAM offset and spread at slow (ns)","0.662, 0.027","0.597, 0.019"
+   worst clock tree pin at slow (ns),0.126,0.140
+   hold delay cells,304 (0.09 mW),267 (0.08 mW; run 23's breakdown)
+   ECO nets rerouted and added,"910, 66","765, 44"
+
+Every project check passed: scan shift, the four-state run, the clock
+report at three corners in both modes, TopMetal2, the rebuffer self-test
+and the ECO net count with their failing copies. The spread stayed above
+the 0.5 ns aim.
+
+The blanking revision's flow reached its ECO (14 clock
+repeaters, 19 weak drivers mended, SRAM spread 0.064 ns and offset
+0.658 ns at the ECO's estimate) and was still in it at this record's
+commit. ``make signoff`` runs the revision's sign-off only after the base's
+sign-off and views, so the revision's release 1.1 figures are not in this
+record, and runs 23 to 25 leave its power against the 62.0 mW goal
+unmeasured so far.

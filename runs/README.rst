@@ -3,8 +3,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(run 20: the base, equal to runs 15c and 17, and the blanking revision,
-rows ``xeng-blank``); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
+(the base: run 25, release 1.1; the blanking revision, rows
+``xeng-blank``: run 20, release 1.0); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
 
@@ -393,3 +393,12 @@ has its record beside this file.
      -
      -
      -
+   * - 25 release 1.1, clean clone of b92d826
+     - 2
+     - base: SIGNOFF PASS xeng, every project check; revision: in its ECO at the session's end
+     - base +0.357
+     - 0
+     - base +0.051 (fast)
+     - 0 (base, global route)
+     - 0 (base)
+     - base 40,350 cells, 631,518 um^2, 63.3 mW
