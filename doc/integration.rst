@@ -62,11 +62,12 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` in run 17's ``make signoff`` from a clean
-checkout, on its final database (flow variant ``eco``, the signed-off
-layout; runs 15, 15c and 20 gave the same figures) with the sign-off SPEF of
-each corner, in functional mode, and are the latencies that the Liberty views carry (see
-Views).
+They come from ``make views`` in run 25's ``make signoff`` from a clean
+checkout (release 1.1), on its final database (flow variant ``eco``, the
+signed-off layout) with the sign-off SPEF of each corner, in functional
+mode, and are the latencies that the Liberty views carry (see Views).
+Release 1.0's base read 2.403, 1.538 and 1.070 ns for ``clk`` and 0.955,
+0.611 and 0.424 ns for ``pclk`` (runs 17 and 20).
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +77,21 @@ Views).
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.403
-     - 1.538
-     - 1.070
+     - 2.143
+     - 1.333
+     - 0.888
    * - ``pclk``
-     - 0.955
-     - 0.611
-     - 0.424
+     - 0.811
+     - 0.508
+     - 0.344
 
-The same measure with the functional SDC as it stands reads 2.494 ns for
-``clk`` at slow (run 15's clock report), because that SDC drives the port
-from an ``sg13g2_buf_4``.
+The same measure with the functional SDC as it stands reads 2.230 ns for
+``clk`` at slow (run 25's clock report), because that SDC drives the port
+from an ``sg13g2_buf_4``. Run 25's views check read every port slack of
+the hand-off SDC in plain OpenSTA equal to the helper session's at every
+mode and corner (largest difference under 0.1 ps). The base draws
+63.3 mW at typical on the workload in release 1.1 (release 1.0: 75.2 mW).
+The blanking revision's figures below are still release 1.0's.
 The chip's own driver takes that place.
 
 Power
@@ -338,7 +343,7 @@ registers use the offsets that the base reserved (interface document,
 Chip integration should expect these differences, from run 20 (runs
 record, run 20): the clock insertion delays at the port (``clk`` 2.715,
 1.705 and 1.155 ns, ``pclk`` 0.832, 0.530 and 0.365 ns at slow, typical
-and fast, against the base's 2.403, 1.538 and 1.070 ns and 0.955, 0.611
+and fast, against release 1.0's base 2.403, 1.538 and 1.070 ns and 0.955, 0.611
 and 0.424 ns), the port timing and the power of the revision's own views
 (65.4 mW on the workload, the base's 75.2 mW), 2% more cell area (679,545
 um^2, most of the unit in the west corridor's middle and lower part), a
