@@ -57,8 +57,11 @@ RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 # pins taken off hold delay cells (run 19: -0.572 ns at u_regs/u_core_flag
 # behind a 0.80 ns delay cell on rst_n). They came with the blanking
 # revision's tree of sg13g2_buf_8 and sg13g2_buf_4, which both revisions
-# now build.
-ECO_STEPS := ECO_CLOCK_SLEW=0.14 ECO_SRAM_SPREAD_MAX=0.08 ECO_SRAM_OFFSET_MAX=0.68 ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1
+# now build. Last, the tree builder's delay buffers come off the clock path
+# of a port register that arrives over 0.40 ns after the registers' mean
+# (bar 0.5 ns; trial 26a: the revision's reset synchroniser at 0.597 ns).
+ECO_STEPS := ECO_CLOCK_SLEW=0.14 ECO_SRAM_SPREAD_MAX=0.08 ECO_SRAM_OFFSET_MAX=0.68 ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1 \
+  ECO_PORT_SKEW_MAX=0.40
 
 # What the blanking revision sets in place of the base's floorplan, pin,
 # macro, row and grid scripts

@@ -20,6 +20,7 @@
 #   ECO_SRAM_OFFSET_MAX       ns: SRAM clock branch delayed while over it
 #   ECO_WEAK_SLACK            ns: weak drivers of long nets on paths under it
 #   ECO_RESET_SPLIT           1: reset pins moved off hold delay cells
+#   ECO_PORT_SKEW_MAX         ns: late port registers' delay buffers removed while over it
 
 foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_TYP ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC TYP_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -492,6 +493,165 @@ if {[eco_env ECO_SRAM_OFFSET_MAX] ne ""} {
     puts "eco: [eco_driver_name $new] sg13g2_buf_2 ahead of [$trunk getName]"
     incr sram_pushed
   }
+}
+
+# Port registers arriving late (ECO_PORT_SKEW_MAX, ns; unset: no step)
+# Sign-off holds every register on a port path within 0.5 ns of the
+# registers' mean clock arrival at every corner. In trial 26a (run 25's
+# blanking revision, its ECO finished) the reset synchroniser's two flops
+# u_core_reset/stage1 and stage2 arrived 0.597 ns after the mean at slow:
+# the group of registers that flow/clock_regions.tcl gives them is only
+# those two, under its own buffer and two levels of tree, and the tree
+# builder balanced that buffer's input like a register's, with three of its
+# delay buffers (delaybuf_*) ahead of it. A port register in mode func
+# (a timed path from a data input to it, or from it to an output; found by
+# the timer, so case analysis counts) that arrives more than
+# ECO_PORT_SKEW_MAX after the mean at slow loses such delay buffers on its
+# clock path, nearest first, while the estimate is still over: only a
+# buffer of the tree builder's that drives one load, and only where every
+# register below it arrives over the bound as well, so that no register
+# that is within it moves. The estimate takes off each removed stage's
+# delay (cell and net, read before the edit); the nets then have no wire
+# until the incremental route. Early port registers are reported and left.
+set port_removed 0
+if {[eco_env ECO_PORT_SKEW_MAX] ne ""} {
+  set bar $::env(ECO_PORT_SKEW_MAX)
+  set regs 0.0
+  set nregs 0
+  set arrival [dict create]
+  set sta_inst [dict create]
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set inst [$pin instance]
+    if {[string match "RM_IHPSG13_*" [get_property $inst ref_name]]} continue
+    set t [eco_clock_arrival $pin]
+    if {$t eq ""} continue
+    set regs [expr {$regs + $t}]
+    incr nregs
+    set dbname [[sta::sta_to_db_inst $inst] getName]
+    dict set arrival $dbname $t
+    dict set sta_inst $dbname $inst
+  }
+  if {!$nregs} {
+    error "eco: no register clock pin with an arrival"
+  }
+  set mean [expr {$regs / $nregs}]
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  set late {}
+  set checked 0
+  dict for {name t} $arrival {
+    if {abs($t - $mean) <= $bar} continue
+    incr checked
+    set inst [dict get $sta_inst $name]
+    if {![llength [find_timing_paths -from $inputs -to $inst -path_delay max]] &&
+        ![llength [find_timing_paths -from $inst -to $outputs -path_delay max]]} continue
+    if {$t < $mean} {
+      puts [format "eco: port register %s %.3f ns before the mean, left" $name [expr {$mean - $t}]]
+      continue
+    }
+    lappend late $name
+  }
+  puts [format "eco: register mean %.3f ns at slow; %d registers over %.3f ns from it, %d of them late port registers" \
+          $mean $checked $bar [llength $late]]
+  # Registers below an instance's output in the clock tree
+  proc eco_clock_registers {inst} {
+    set found {}
+    set front [list $inst]
+    for {set depth 0} {$depth < 20 && [llength $front]} {incr depth} {
+      set next {}
+      foreach cell $front {
+        foreach out [$cell getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+          foreach load [[$out getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set loader [$load getInst]
+            if {[[$load getMTerm] getName] eq "CLK" || [$loader isBlock]} {
+              lappend found [$loader getName]
+            } else {
+              lappend next $loader
+            }
+          }
+        }
+      }
+      set front $next
+    }
+    return $found
+  }
+  foreach name $late {
+    set t [dict get $arrival $name]
+    if {$t - $mean <= $bar} continue
+    # The clock path from the register up, read before this register's
+    # edits: each cell, its input, its output net, the stage delay to the
+    # pin below it and the registers below it
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    set iterm [$inst findITerm CLK]
+    set chain {}
+    for {set depth 0} {$depth < 30} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} break
+      set loads 0
+      foreach i [$net getITerms] {
+        if {[$i isInputSignal]} { incr loads }
+      }
+      set below_pin [eco_sta_pin $iterm]
+      set cell_pin [eco_sta_pin $input]
+      if {$below_pin eq "" || $cell_pin eq ""} {
+        error "eco: no timer pin on the clock path of $name"
+      }
+      set stage [expr {([get_property $below_pin arrival_max_rise] - [get_property $cell_pin arrival_max_rise]) / 1.05}]
+      lappend chain [list $cell $input $driver $net $loads $stage]
+      set iterm $input
+    }
+    foreach link $chain {
+      if {$t - $mean <= $bar} break
+      lassign $link cell input driver net loads stage
+      if {![string match "delaybuf_*" [$cell getName]] || ![regexp {^sg13g2_buf_[0-9]+$} [[$cell getMaster] getName]] ||
+          $loads != 1} continue
+      set below [eco_clock_registers $cell]
+      set within {}
+      foreach r $below {
+        if {![dict exists $arrival $r] || [dict get $arrival $r] - $mean <= $bar} { lappend within $r }
+      }
+      if {[llength $within]} {
+        puts "eco: [$cell getName] kept: [llength $within] of [llength $below] clock pins below it are not over the bound"
+        continue
+      }
+      set up [$input getNet]
+      $up setDoNotTouch 0
+      $net setDoNotTouch 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        $load disconnect
+        $load connect $up
+      }
+      $input disconnect
+      $driver disconnect
+      set cname [$cell getName]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      $up setDoNotTouch 1
+      incr port_removed
+      set t_old $t
+      set t [expr {$t - $stage}]
+      foreach r $below {
+        dict set arrival $r [expr {[dict get $arrival $r] - $stage}]
+      }
+      puts [format "eco: %s removed ahead of %s (%d registers): %.3f to %.3f ns after the mean (estimate)" \
+              $cname $name [llength $below] [expr {$t_old - $mean}] [expr {$t - $mean}]]
+    }
+    if {$t - $mean > $bar} {
+      puts [format "eco: port register %s still %.3f ns after the mean (estimate)" $name [expr {$t - $mean}]]
+    }
+  }
+  puts "eco: $port_removed delay buffers removed for port registers"
 }
 
 # Drivers of pins that repair_design leaves over their limit
