@@ -482,7 +482,7 @@ the path at +0.273 ns and puts no delay cell on ``rst_n`` (trial 20e), and
 sign-off read +0.264 ns in run 20. The base's ECO runs the same code; with
 it, run 20's base ECO wrote the same database as run 17's, byte for byte.
 
-The ECO has five more steps, switched on for both revisions by
+The ECO has six more steps, switched on for both revisions by
 ``ECO_STEPS`` in the Makefile. They came with the blanking revision's
 tree, and release 1.0's base ran without them:
 
@@ -521,6 +521,18 @@ tree, and release 1.0's base ran without them:
   repairs, behind a delay cell, is moved ahead of the delay cell through
   its own ``sg13g2_buf_8``. With the exceptions unset it had nothing to do
   in run 20.
+* ``ECO_PORT_SKEW_MAX`` 0.40 ns: a register on a port path in mode func
+  (a timed path from a data input to it, or from it to an output, so the
+  case analysis on ``scan_en`` and ``test_mode`` counts) that arrives at
+  slow more than 0.40 ns after the registers' mean loses the tree
+  builder's delay buffers (``delaybuf_*``, one load each) on its clock
+  path, nearest first, while the estimate is over; a buffer stays where
+  any register below it is within the bound. Sign-off holds such
+  registers within 0.5 ns of the mean. In trial 26a the revision's reset
+  synchroniser, a register group of two under its own buffer, arrived
+  0.597 ns after the mean behind three delay buffers; the step takes two
+  off (0.392 ns at its estimate) and finds nothing to do in the base
+  (runs 26 and 27 record).
 
 Checks in the flow
 ==================

@@ -402,3 +402,39 @@ has its record beside this file.
      - 0 (base, global route)
      - 0 (base)
      - base 40,350 cells, 631,518 um^2, 63.3 mW
+   * - 26 clean clone of 8c508e2
+     - 2
+     - stopped with the base in its ECO: the revision's power over its goal (trial 26a)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 26a run 25's revision, ECO and sign-off finished
+     - 2
+     - SIGNOFF FAIL xeng-blank: port register skew 0.597 ns (bar 0.5), power 62.21 mW (goal 62.0); every project check passed
+     - +0.113
+     - 0
+     - +0.033 (fast)
+     - 0 (global route)
+     - 0
+     - 667,700 um^2, 62.2 mW
+   * - 27 clean clone of d0ae29f
+     - 2
+     - stopped in detailed routing: the port register skew of trial 26a
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 26b trial 26a's revision, ECO again with 664d59b's port register step
+     - 2
+     - sign-off: clocks pass (port registers 0.421 ns); only record (release 1.0's rows) failed and goals open (power 62.20 mW, pending); every project check passed
+     - +0.116
+     - 0
+     - +0.027 (fast)
+     - 0 (global route)
+     - 0
+     - 667,640 um^2, 62.2 mW
