@@ -180,6 +180,16 @@ removed 2.
    "hold delay cells (``sg13g2_dlygate*``)",177 (0.08 mW),177 (0.08 mW)
    ECO nets rerouted and added,"624, 226","628, 226"
 
+``make REV=blank THREADS=8 views`` on trial 26b's layout then passed the
+views check (``views: pass``): the hand-off SDC, read in plain OpenSTA,
+gave every port's slack as the mode's own SDC with the sign-off helper
+did (largest difference 0.0000 ns), and the insertion delays at the clock
+port were::
+
+   clock   slow_1p08V_125C    typ_1p20V_25C  fast_1p32V_m40C
+   clk               2.459            1.514            0.994
+   pclk              0.871            0.546            0.368
+
 Trial 26b is the revision's release 1.1 layout as it stands at 664d59b,
 short of a release run: the release run of both revisions from a clean
 checkout has still to be made.
