@@ -193,3 +193,15 @@ port were::
 Trial 26b is the revision's release 1.1 layout as it stands at 664d59b,
 short of a release run: the release run of both revisions from a clean
 checkout has still to be made.
+
+Run 28
+======
+
+Run 28 is ``RECORD=1 make signoff THREADS=8 BLANK_THREADS=7`` in a fresh
+clone of 88d6a5e (``/var/cache/xeng-rel28/main``), started at 21:51 as
+release 1.1's run of both revisions, with the port register step and the
+power goal's pending row. It was still running when this section was
+committed, so it has no figure here yet. From trial 26b and run 25 it is
+expected to give ``SIGNOFF PASS xeng`` and ``SIGNOFF OPEN xeng-blank`` (the
+power goal), which ``make signoff`` reports as a failure of the revision's
+sign-off, since only ``SIGNOFF PASS`` is signed off.

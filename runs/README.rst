@@ -438,3 +438,12 @@ has its record beside this file.
      - 0 (global route)
      - 0
      - 667,640 um^2, 62.2 mW
+   * - 28 release 1.1 candidate, clean clone of 88d6a5e
+     - 2
+     - started at 21:51; still running at this row's commit (runs 26 and 27 record)
+     -
+     -
+     -
+     -
+     -
+     -
