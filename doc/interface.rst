@@ -463,7 +463,8 @@ access just before the reset, its acknowledge may already be inside the
 ``pclk`` synchroniser, and the access may then end with ``apb_pready`` and
 no error at one of the first three rising ``pclk`` edges after ``rst_n``
 falls. Which of the two outcomes occurs in that window is free. A write
-that ends so took effect and was then cleared by the reset. Any access
+that ends so took effect and was then cleared by the reset. A read that
+ends so returns the register as it stood before the reset. Any access
 that ends later than those three edges ends with ``apb_pslverr``. A read
 that ends with an error returns undefined ``apb_prdata``.
 

@@ -486,7 +486,9 @@ access to the core by a four-phase handshake.
 * The core side synchronises ``req`` with two flops that reset to one, and
   acts on a rise of the synchronised value only, so a request already high
   when the core leaves reset is ignored. It performs the access, holds the
-  read data and raises ``ack``, and lowers ``ack`` when ``req`` falls.
+  read data in a register without reset, so that ``rst_n`` cannot change
+  it while the APB side takes it, and raises ``ack``, and lowers ``ack``
+  when ``req`` falls.
 * The APB side ends the access with ``apb_pready`` when it sees ``ack``
   high, taking the held read data (a qualified crossing), lowers ``req``
   and waits for ``ack`` low before the next request.

@@ -274,10 +274,11 @@ module xeng_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (access & ~hold_write) begin
+  // No reset: the APB side takes it after the acknowledge, and rst_n may
+  // fall between the core's read and that edge; the access then ends
+  // without PSLVERR and returns the register as the core read it.
+  always_ff @(posedge clk) begin
+    if (access & ~hold_write) begin
       core_rdata <= read_value;
     end
   end

@@ -68,7 +68,7 @@ reason = "held fields: loaded on pclk only when a request starts and kept until 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "read data: loaded by the core before it raises the acknowledge, and taken into apb_prdata only after the acknowledge synchroniser"
+reason = "read data: loaded by the core before it raises the acknowledge, and taken into apb_prdata only after the acknowledge synchroniser; it has no reset, so rst_n does not change it while the APB side takes it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -2483,6 +2483,7 @@ module xeng_tb;
 
   task automatic test_core_reset();
     logic [31:0] rdata;
+    logic [31:0] cut_value;
     bit error;
     bit aborted;
     real delay;
@@ -2547,6 +2548,25 @@ module xeng_tb;
       join
       repeat (6) @(posedge pclk);
       expect_register(ADDR_CH_EN, 32'hF);
+    end
+
+    // A read that rst_n cuts may still end without PSLVERR, and then it
+    // returns the register as the core read it before the reset.
+    for (int k = 0; k < 28; k++) begin
+      cut_value = 32'h1000 + 32'(k) * 32'h111;
+      apb_write(ADDR_INT_LEN, cut_value);
+      @(posedge pclk);
+      delay = 5.0 * k + 1.0 + real'(random_below(400)) / 100.0;
+      fork
+        apb_access(1'b0, ADDR_INT_LEN, '0, 1'b1, rdata, error, aborted);
+        core_reset_after(delay, CORE_RESET_NS);
+      join
+      if (!error && !aborted && rdata != cut_value) begin
+        fail($sformatf("read of INT_LEN cut by rst_n %0.1f ns after its setup ended without PSLVERR and returned 0x%08x, not 0x%08x",
+                       delay, rdata, cut_value));
+      end
+      repeat (6) @(posedge pclk);
+      expect_register(ADDR_INT_LEN, 32'h14);
     end
 
     // normal operation afterwards
