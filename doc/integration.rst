@@ -57,7 +57,8 @@ Clocks
 ======
 
 ``clk`` runs at 133 MHz (7.5 ns) and ``pclk`` at 50 MHz; in scan
-shift both run at 25 MHz. The two are asynchronous, and every crossing goes
+shift both run at 25 MHz. Either clock may run slower than rated, as long
+as ``pclk`` is not faster than ``clk``. The two are asynchronous, and every crossing goes
 through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock

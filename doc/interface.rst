@@ -17,6 +17,8 @@ Ports
 
 All stream ports are sampled on the rising edge of ``clk``, all APB ports on
 the rising edge of ``pclk``. Every output is driven from a flip-flop.
+Either clock may run slower than rated, as long as ``pclk`` is not faster
+than ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +152,19 @@ accepted ``s_axis_tlast`` is beat 0 of the next snapshot.
 
 A beat is accepted in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is low during ``rst_n``
-and the initialisation sweep that follows it (256 cycles). After that:
+and the initialisation sweep that follows it (256 cycles). It rises at the
+259th rising ``clk`` edge after ``rst_n`` rises, and ``STATUS.INIT_DONE``
+at the 258th. After that:
 
 * While a snapshot is processed, at most two beats are accepted in any
   ``8 * STEP`` consecutive cycles, where ``STEP = 4 / LANES``. The block is
   delivered with ``LANES`` = 2 (specification, "Sizing"), so ``STEP`` is 2
   and a snapshot takes at least 128 cycles. With ``s_axis_tvalid`` held high
   and no set busy, exactly 16 beats are accepted in every ``64 * STEP``
-  cycles.
+  cycles. Below that rate, a beat of a processed snapshot, and beat 0
+  while ``ENABLE`` is high, is accepted in the first cycle that this rule
+  allows, the zero beats counted, unless beat 0 is held or examined as
+  below.
 * Beat 0 of a snapshot that would start an integration is held (ready low)
   while the set that the integration needs is busy (see "Sets").
 * A snapshot that is discarded (``ENABLE`` low, or waiting for the marker) is
@@ -171,7 +178,9 @@ A snapshot whose ``s_axis_tlast`` comes before beat 15, or is missing on
 beat 15, is a framing error. It sets ``STATUS.FRAME_ERR`` and increments
 ``FRAME_ERRORS``. A processed snapshot with a framing error still counts as
 one snapshot of its integration, and its accumulator writes are suppressed.
-If ``s_axis_tlast`` came early, the remaining beats are taken as zero. If it
+If ``s_axis_tlast`` came early, the remaining beats are taken as zero.
+They pass as fast as the two-beat rule allows and count in it, and beat 0
+of the next snapshot waits until the last of them has passed. If it
 came late, beats after beat 15 are accepted and dropped until
 ``s_axis_tlast``. The marker and channel of such a snapshot act as usual.
 
@@ -214,7 +223,8 @@ suppressed.
      - a new integration starts with this snapshot
    * - integration open, marker low
      - snapshot added; the integration closes after its last beat if it is
-       the ``INT_LEN``-th
+       the ``INT_LEN``-th (after an early ``s_axis_tlast``, its last zero
+       beat)
    * - integration open, marker high
      - the open integration closes, ``STATUS.EARLY_MARK`` is set, and a new
        integration starts with this snapshot
@@ -227,11 +237,12 @@ integration is always followed by the next snapshot starting a new one while
 ``ENABLE`` stays high.
 
 Clearing ``ENABLE`` closes the open integration at once if no snapshot is in
-progress (no beat of a snapshot accepted since the last ``s_axis_tlast``),
-and otherwise when that snapshot's ``s_axis_tlast`` is accepted. The closed
-integration is read out as usual. Setting ``ENABLE`` again starts a new wait
-for the marker. Clearing ``ENABLE`` during a readout does not affect the
-readout.
+progress (no beat of a snapshot accepted since the last ``s_axis_tlast``,
+and no zero beats still to pass after an early one), and otherwise when
+that snapshot ends: at its ``s_axis_tlast``, or after an early one with its
+last zero beat. The closed integration is read out as usual. Setting
+``ENABLE`` again starts a new wait for the marker. Clearing ``ENABLE``
+during a readout does not affect the readout.
 
 Sets
 ----
@@ -448,12 +459,14 @@ Every access to ``CTRL``, ``INT_LEN``, ``CH_EN``, ``STATUS`` and
 ``FRAME_ERRORS``, and in the blanking revision to ``BLANK_CTRL`` and
 ``BLANK_COUNT0`` to ``BLANK_COUNT3``, crosses to the core clock through a
 four-phase request and acknowledge, so ``apb_pready`` is low for some
-``pclk`` cycles (typically 4 to 6). Accesses to reserved and unmapped
+``pclk`` cycles: 3 to 6 wait states at the rated clocks, more only for the
+first access after ``presetn`` (Resets). Accesses to reserved and unmapped
 offsets are answered on the APB side in the first ``ACCESS`` cycle. The
 slice takes a transfer from ``apb_psel`` in either phase and does not read
 ``apb_penable``, which APB3 holds high in every ``ACCESS`` cycle; a transfer
 whose ``SETUP`` cycle fell inside the synchronised ``presetn`` is so still
-served.
+served, and one to a reserved or unmapped offset then ends at the fourth
+rising ``pclk`` edge after ``presetn`` rises.
 
 While the core domain is in reset, and for four ``pclk`` cycles after, a
 mapped access ends with ``apb_pslverr`` high, and a write has no effect.
