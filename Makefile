@@ -176,7 +176,7 @@ $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,finishing,$(STAMPS)/detail_route flow/final_report_ir.tcl)
 
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
-	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML) $(ECO_FILES),$(ECO_VARS))
+	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl scripts/open_nets.py constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML) $(ECO_FILES),$(ECO_VARS))
 
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -218,10 +218,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish
 
 # ECO on the routed layout (flow/eco.tcl), with the parasitics that the
 # sign-off command extracts from it, into the flow variant eco, which is
-# then finished and streamed as the base one is.
+# then finished and streamed as the base one is. Nets that the
+# parasitics run names open are routed again by the ECO
+# (scripts/open_nets.py, which fails on any other failure of that run).
 $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	$(MAKE) --no-print-directory check-sdc
-	signoff run $(SIGNOFF_TOML) -D variant=base -j $(THREADS) --only parasitics --out $(WORK)/eco-parasitics
+	signoff run $(SIGNOFF_TOML) -D variant=base -j $(THREADS) --only parasitics --out $(WORK)/eco-parasitics \
+	  || echo "eco: the routed layout's parasitics failed; nets that it names open are routed again"
+	python3 scripts/open_nets.py $(WORK)/eco-parasitics/report.json > $(WORK)/eco-parasitics/open_nets.txt
 	mkdir -p $(RESULTS_ECO) $(LOGS_ECO)
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(RESULTS_ECO)/6_1_fill.sdc
@@ -232,7 +236,7 @@ $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	  ECO_FUNC_SDC=constraints/xeng_func.sdc ECO_SHIFT_SDC=constraints/xeng_shift.sdc \
 	  ECO_DRC_REPORT=$(LOGS_ECO)/eco_drc.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE) $(PLATFORM_DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(ECO_VARS) \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(ECO_VARS) ECO_REROUTE_NETS="$$(cat $(WORK)/eco-parasitics/open_nets.txt)" \
 	  $(OPENROAD) flow/eco.tcl > $(LOGS_ECO)/5_4_eco.log 2>&1 || { tail -20 $(LOGS_ECO)/5_4_eco.log; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -375,6 +379,7 @@ ci:
 	  signoff run signoff/xeng-blank.toml -j 6 --only $(BLANK_CHECKS) --out build/ci-blank >> build/ci-blank.log 2>&1; } & echo $$! > build/ci-function.pid
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory fourstate
+	scripts/open_nets_selftest.sh
 	$(MAKE) --no-print-directory ci-flow THREADS=8
 	@pid=$$(cat build/ci-function.pid); \
 	  while kill -0 $$pid 2>/dev/null; do sleep 5; done; \

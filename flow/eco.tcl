@@ -21,6 +21,7 @@
 #   ECO_WEAK_SLACK            ns: weak drivers of long nets on paths under it
 #   ECO_RESET_SPLIT           1: reset pins moved off hold delay cells
 #   ECO_PORT_SKEW_MAX         ns: late port registers' delay buffers removed while over it
+#   ECO_REROUTE_NETS          signal nets routed again, whose extraction left a pin apart
 
 foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_TYP ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC TYP_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -1029,6 +1030,40 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires removed from $destroyed nets"
+
+# Nets that sign-off's extraction of the routed layout left open
+# (scripts/open_nets.py). In run 29 the base's net18019 was routed to all
+# its pins, but its extracted network left place18027/A apart, so the ECO's
+# input parasitics and sign-off failed on it. Each such net loses its wire
+# and one of its pins is taken off and put back, so that the incremental
+# global route routes it anew and detailed routing after it.
+set rerouted 0
+foreach name [eco_env ECO_REROUTE_NETS] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco: FAIL no net $name to route again"
+    exit 1
+  }
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    puts "eco: FAIL $name is a [$net getSigType] net, which the ECO does not route"
+    exit 1
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    puts "eco: FAIL $name has no instance pin"
+    exit 1
+  }
+  set iterm [lindex $iterms 0]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts "eco: $name routed again ([[$iterm getInst] getName]/[[$iterm getMTerm] getName] taken off and put back)"
+  incr rerouted
+}
+puts "eco: $rerouted open nets routed again"
 global_route -end_incremental
 
 puts "eco: after repair, changed nets by global route"
