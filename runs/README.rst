@@ -440,10 +440,19 @@ has its record beside this file.
      - 667,640 um^2, 62.2 mW
    * - 28 release 1.1 candidate, clean clone of 88d6a5e
      - 2
-     - started at 21:51; still running at this row's commit (runs 26 and 27 record)
+     - ended with its machine before the revision's sign-off; the base had printed SIGNOFF PASS (runs 26 and 27 record; logs lost)
      -
      -
      -
      -
      -
      -
+   * - 29 both revisions with the read-data mend, clean clone of 446e83b
+     - 2
+     - base: ECO input parasitics failed on net18019, ECO run again at 15afc78, sign-off not ended; revision: SIGNOFF FAIL on electrical, clocks, frozen (base missing) and the stale power row (run 29 record)
+     - +0.069 (revision)
+     - 0
+     - +0.029 (revision, fast)
+     - 0
+     - 0 (revision)
+     - revision 660,599 um^2, 60.96 mW
