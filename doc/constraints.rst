@@ -496,6 +496,20 @@ the path at +0.273 ns and puts no delay cell on ``rst_n`` (trial 20e), and
 sign-off read +0.264 ns in run 20. The base's ECO runs the same code; with
 it, run 20's base ECO wrote the same database as run 17's, byte for byte.
 
+Nets that the repairs make have no wire until the ECO's incremental
+global route, so its steps time them without one. In run 29's blanking
+revision the first ``repair_design`` split a fanout with an
+``sg13g2_buf_1`` that drove both transpose SRAMs' ``A_ADDR[4]``, 740 um
+apart; the SRAM driver step read the pins under its bar, the global route
+gave 1.56 ns, and sign-off found 1.686 ns against the macro's 0.5952 ns.
+After the global route of the changed nets the ECO therefore runs the
+SRAM driver step (``eco_mend_pins``) once more, on those routes. If it
+changes a cell, the changed cells are legalised with every other cell
+locked, the wires of the nets that they touch go, and the incremental
+global route runs again. On run 29's blanking revision (trial 30a) it
+took that buffer to ``sg13g2_buf_4`` and its neighbour on ``A_ADDR[3]``
+to ``sg13g2_buf_2``, and the second global route left no pin over a limit.
+
 The ECO has six more steps, switched on for both revisions by
 ``ECO_STEPS`` in the Makefile. They came with the blanking revision's
 tree, and release 1.0's base ran without them:
@@ -546,7 +560,14 @@ tree, and release 1.0's base ran without them:
   synchroniser, a register group of two under its own buffer, arrived
   0.597 ns after the mean behind three delay buffers; the step takes two
   off (0.392 ns at its estimate) and finds nothing to do in the base
-  (runs 26 and 27 record).
+  (runs 26 and 27 record). A register still over with no such buffer has
+  its clock pin moved up one level, from its leaf buffer's output to that
+  buffer's input net (below the same clock gate), where the leaf drives
+  other loads too. In run 29's revision ``acc_q[0]``, the last register
+  of a scan chain and so on a port path in func, arrived 0.575 ns after
+  the mean: its gated branch has two clock repeaters ahead of the gate and
+  two tree levels below it. The move takes 0.175 ns off at the ECO's
+  estimate (trial 30a).
 
 Checks in the flow
 ==================

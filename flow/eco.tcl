@@ -515,6 +515,7 @@ if {[eco_env ECO_SRAM_OFFSET_MAX] ne ""} {
 # delay (cell and net, read before the edit); the nets then have no wire
 # until the incremental route. Early port registers are reported and left.
 set port_removed 0
+set port_moved 0
 if {[eco_env ECO_PORT_SKEW_MAX] ne ""} {
   set bar $::env(ECO_PORT_SKEW_MAX)
   set regs 0.0
@@ -648,11 +649,44 @@ if {[eco_env ECO_PORT_SKEW_MAX] ne ""} {
       puts [format "eco: %s removed ahead of %s (%d registers): %.3f to %.3f ns after the mean (estimate)" \
               $cname $name [llength $below] [expr {$t_old - $mean}] [expr {$t - $mean}]]
     }
+    # Still over with no such delay buffer: the register's clock pin goes up
+    # one level, from its leaf buffer's output to that buffer's input net,
+    # which lies below the same clock gate. In run 29's blanking revision
+    # acc_q[0] (the last register of a scan chain, so a port register in
+    # func) arrived 0.575 ns after the mean at slow: its gated branch has
+    # two of the revision's clock repeaters ahead of the gate and two tree
+    # levels below it, and no delay buffer to remove. Only a leaf buffer of
+    # the tree that drives other loads as well, whose input net has a
+    # buffer or gate as its driver, and only where the estimate (the leaf's
+    # stage delay off) does not put the register before the mean by more
+    # than the bound.
+    if {$t - $mean > $bar && [llength $chain]} {
+      lassign [lindex $chain 0] cell input driver net loads stage
+      set clk [$inst findITerm CLK]
+      set up [$input getNet]
+      if {[$clk getNet] eq $net && [regexp {^sg13g2_buf_[0-9]+$} [[$cell getMaster] getName]] &&
+          $loads > 1 && $up ne "NULL" && [$up getFirstOutput] ne "NULL" &&
+          $mean - ($t - $stage) <= $bar} {
+        $up setDoNotTouch 0
+        $net setDoNotTouch 0
+        $clk disconnect
+        $clk connect $up
+        $up setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr port_moved
+        set t_old $t
+        set t [expr {$t - $stage}]
+        dict set arrival $name $t
+        puts [format "eco: %s/CLK moved from %s to %s, ahead of %s: %.3f to %.3f ns after the mean (estimate)" \
+                $name [$net getName] [$up getName] [$cell getName] [expr {$t_old - $mean}] [expr {$t - $mean}]]
+      }
+    }
     if {$t - $mean > $bar} {
       puts [format "eco: port register %s still %.3f ns after the mean (estimate)" $name [expr {$t - $mean}]]
     }
   }
   puts "eco: $port_removed delay buffers removed for port registers"
+  puts "eco: $port_moved port register clock pins moved up one level"
 }
 
 # Drivers of pins that repair_design leaves over their limit
@@ -746,80 +780,89 @@ proc eco_violating_pins {} {
   return [lsort -unique $pins]
 }
 
-set upsized 0
-set largest {}
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  foreach name [eco_violating_pins] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} continue
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set inst [$driver instance]
-      set master [get_property $inst ref_name]
-      if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} continue
-      set done 0
-      foreach bigger {2 4 8 16} {
-        if {$bigger <= $size} continue
-        set cell [get_lib_cells -quiet */${base}_$bigger]
-        if {[llength $cell] == 0 || [get_property [lindex $cell 0] dont_use]} continue
-        replace_cell [get_full_name $inst] [get_name [lindex $cell 0]]
-        puts "eco: [get_full_name $inst] $master to ${base}_$bigger for $name"
-        incr changed
-        set done 1
-        break
-      }
-      if {!$done} {
-        lappend largest $name
+# The mending of the pins over their limits, as one procedure: it runs on
+# the routed parasitics before the other repairs, and again on the global
+# routes of the changed nets after them (below). TAG goes into the new
+# buffers' names. Returns the number of cells changed or added.
+proc eco_mend_pins {tag} {
+  global block dbu sram_pins
+  set upsized 0
+  set largest {}
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach name [eco_violating_pins] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set inst [$driver instance]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} continue
+        set done 0
+        foreach bigger {2 4 8 16} {
+          if {$bigger <= $size} continue
+          set cell [get_lib_cells -quiet */${base}_$bigger]
+          if {[llength $cell] == 0 || [get_property [lindex $cell 0] dont_use]} continue
+          replace_cell [get_full_name $inst] [get_name [lindex $cell 0]]
+          puts "eco: [get_full_name $inst] $master to ${base}_$bigger for $name"
+          incr changed
+          set done 1
+          break
+        }
+        if {!$done} {
+          lappend largest $name
+        }
       }
     }
+    incr upsized $changed
+    if {!$changed} break
   }
-  incr upsized $changed
-  if {!$changed} break
-}
-puts "eco: $upsized drivers upsized for slew or capacitance"
+  puts "eco: $upsized drivers upsized for slew or capacitance"
 
-# Pins still over their limit whose driver has no larger size
-# An o21ai_1 drove an SRAM address pin at 0.622 ns in run 13d's sign-off,
-# and o21ai has no larger drive, so the pin gets its own buffer beside it
-# and the gate then drives only the buffer's input. An SRAM output pin
-# over its capacitance bar (the macro has one drive) gets a buffer beside
-# it that takes every load of its net.
-set buffered 0
-set over [eco_violating_pins]
-foreach name [lsort -unique $largest] {
-  if {$name ni $over} continue
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} continue
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
-  puts "eco: buffer beside $name"
-  incr buffered
+  # Pins still over their limit whose driver has no larger size
+  # An o21ai_1 drove an SRAM address pin at 0.622 ns in run 13d's sign-off,
+  # and o21ai has no larger drive, so the pin gets its own buffer beside it
+  # and the gate then drives only the buffer's input. An SRAM output pin
+  # over its capacitance bar (the macro has one drive) gets a buffer beside
+  # it that takes every load of its net.
+  set buffered 0
+  set over [eco_violating_pins]
+  foreach name [lsort -unique $largest] {
+    if {$name ni $over} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_buf_${tag}$buffered -net_name eco_slew_net_${tag}$buffered
+    puts "eco: buffer beside $name"
+    incr buffered
+  }
+  puts "eco: $buffered pins buffered for slew"
+  set cap_buffered 0
+  foreach item $sram_pins {
+    lassign $item name iterm
+    if {$name ni $over || ![$iterm isOutputSignal]} continue
+    set pin [get_pins $name]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    if {[llength $loads] == 0} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_cap_buf_${tag}$cap_buffered -net_name eco_cap_net_${tag}$cap_buffered
+    puts [format "eco: buffer beside %s for its %d loads" $name [llength $loads]]
+    incr cap_buffered
+  }
+  puts "eco: $cap_buffered SRAM outputs buffered for capacitance"
+  return [expr {$upsized + $buffered + $cap_buffered}]
 }
-puts "eco: $buffered pins buffered for slew"
-set cap_buffered 0
-foreach item $sram_pins {
-  lassign $item name iterm
-  if {$name ni $over || ![$iterm isOutputSignal]} continue
-  set pin [get_pins $name]
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-  if {[llength $loads] == 0} continue
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_cap_buf_$cap_buffered -net_name eco_cap_net_$cap_buffered
-  puts [format "eco: buffer beside %s for its %d loads" $name [llength $loads]]
-  incr cap_buffered
-}
-puts "eco: $cap_buffered SRAM outputs buffered for capacitance"
+eco_mend_pins ""
 
 # Recovery at asynchronous resets
 # repair_timing repairs setup at data pins and left the recovery check
@@ -1003,33 +1046,45 @@ if {[eco_env ECO_RESET_SPLIT] eq "1"} {
   }
 }
 
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells move: every cell placed with the master that
+# MASTERS (instance name to master) gives it is locked while the placer
+# legalises the rest
+proc eco_legalise {masters} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Wires of every net whose pins changed or whose cells moved or changed
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# since BEFORE (net name to net_signature)
+proc eco_destroy_changed {before} {
+  global block
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  puts "eco: wires removed from $destroyed nets"
 }
-puts "eco: wires removed from $destroyed nets"
+
+eco_legalise $masters
+eco_destroy_changed $before
 
 # Nets that sign-off's extraction of the routed layout left open
 # (scripts/open_nets.py). In run 29 the base's net18019 was routed to all
@@ -1070,6 +1125,41 @@ puts "eco: after repair, changed nets by global route"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The pins over their limits again, on the global routes of the changed nets
+# Nets that the repairs make have no wire until the incremental global
+# route, so the steps above time them without one. In run 29's blanking
+# revision the first repair_design put an sg13g2_buf_1 (fanout18057) on
+# both transpose SRAMs' A_ADDR[4], 740 um apart; the mending above read it
+# under the bar, the global route of the new net then gave 1.56 ns, and
+# sign-off found 1.686 ns against 0.5952 ns. The mending runs once more
+# on these routes. If it changes a cell, the new and resized cells are
+# legalised with every other cell locked, the wires of the nets that they
+# touch go, and the incremental global route runs again.
+set masters_routed [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_routed [$inst getName] [[$inst getMaster] getName]
+}
+set routed [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set routed [$net getName] [net_signature $net]
+}
+global_route -start_incremental
+set mended [eco_mend_pins "r"]
+puts "eco: $mended cells changed or added on the global routes"
+if {$mended} {
+  eco_legalise $masters_routed
+  eco_destroy_changed $routed
+}
+global_route -end_incremental
+puts "eco: after the second mending, by global route"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[llength [eco_violating_pins]]} {
+  puts "eco: pins still over after the second mending: [eco_violating_pins]"
+}
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
   puts "eco: trial, stopped before detailed routing"
   exit 0
