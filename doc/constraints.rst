@@ -509,6 +509,9 @@ locked, the wires of the nets that they touch go, and the incremental
 global route runs again. On run 29's blanking revision (trial 30a) it
 took that buffer to ``sg13g2_buf_4`` and its neighbour on ``A_ADDR[3]``
 to ``sg13g2_buf_2``, and the second global route left no pin over a limit.
+Run 30's ECO did the same, and its sign-off found no pin over; the
+revision's worst SRAM pin was ``u_acc_s0_l0``'s ``A_ADDR[7]`` at
+0.518 ns. In the base the second mending found nothing to do.
 
 The ECO has six more steps, switched on for both revisions by
 ``ECO_STEPS`` in the Makefile. They came with the blanking revision's
@@ -567,7 +570,7 @@ tree, and release 1.0's base ran without them:
   of a scan chain and so on a port path in func, arrived 0.575 ns after
   the mean: its gated branch has two clock repeaters ahead of the gate and
   two tree levels below it. The move takes 0.175 ns off at the ECO's
-  estimate (trial 30a).
+  estimate (trial 30a), and run 30's sign-off read 0.412 ns.
 
 Checks in the flow
 ==================

@@ -63,12 +63,10 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` in run 25's ``make signoff`` from a clean
+They come from ``make views`` in run 30's ``make signoff`` from a clean
 checkout (release 1.1), on its final database (flow variant ``eco``, the
 signed-off layout) with the sign-off SPEF of each corner, in functional
 mode, and are the latencies that the Liberty views carry (see Views).
-Release 1.0's base read 2.403, 1.538 and 1.070 ns for ``clk`` and 0.955,
-0.611 and 0.424 ns for ``pclk`` (runs 17 and 20).
 
 .. list-table::
    :header-rows: 1
@@ -78,21 +76,20 @@ Release 1.0's base read 2.403, 1.538 and 1.070 ns for ``clk`` and 0.955,
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.143
-     - 1.333
-     - 0.888
+     - 2.134
+     - 1.326
+     - 0.881
    * - ``pclk``
-     - 0.811
-     - 0.508
-     - 0.344
+     - 0.810
+     - 0.509
+     - 0.345
 
-The same measure with the functional SDC as it stands reads 2.230 ns for
-``clk`` at slow (run 25's clock report), because that SDC drives the port
-from an ``sg13g2_buf_4``. Run 25's views check read every port slack of
+The same measure with the functional SDC as it stands reads 2.198 ns for
+``clk`` at slow (run 30's clock report), because that SDC drives the port
+from an ``sg13g2_buf_4``. Run 30's views check read every port slack of
 the hand-off SDC in plain OpenSTA equal to the helper session's at every
 mode and corner (largest difference under 0.1 ps). The base draws
-63.3 mW at typical on the workload in release 1.1 (release 1.0: 75.2 mW).
-The blanking revision's figures below are still release 1.0's.
+63.06 mW at typical on the workload (run 30's sign-off).
 The chip's own driver takes that place.
 
 Power
@@ -341,29 +338,30 @@ registers use the offsets that the base reserved (interface document,
 "Registers"), and ``apb_prdata[23:16]`` now carries a count of closes
 (``SEQ``) beside each blanked-snapshot count.
 
-Chip integration should expect these differences, from run 20 (runs
-record, run 20): the clock insertion delays at the port (``clk`` 2.715,
-1.705 and 1.155 ns, ``pclk`` 0.832, 0.530 and 0.365 ns at slow, typical
-and fast, against release 1.0's base 2.403, 1.538 and 1.070 ns and 0.955, 0.611
-and 0.424 ns), the port timing and the power of the revision's own views
-(65.4 mW on the workload, the base's 75.2 mW), 2% more cell area (679,545
-um^2, most of the unit in the west corridor's middle and lower part), a
-clock tree of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` routed without
-non-default rules, with 8 repeaters that the ECO added on its longest
-nets, and its own scan chains (the same eight ports, 663 or 664 ``clk``
-flops in chains 0 to 6 and 59 ``pclk`` flops in chain 7). ``make REV=blank
-views`` writes its views under ``build/flow-blank/views/``; run 20's passed
-the views check. The revision is signed off: ``SIGNOFF PASS xeng-blank``
-in run 20, with every project check passing.
+Chip integration should expect these differences, from run 30 (runs
+record, run 30): the clock insertion delays at the port (``clk`` 2.252,
+1.395 and 0.925 ns, ``pclk`` 0.938, 0.588 and 0.399 ns at slow, typical
+and fast, against the base's 2.134, 1.326 and 0.881 ns and 0.810, 0.509
+and 0.345 ns), the port timing and the power of the revision's own views
+(60.96 mW on the workload, the base's 63.06 mW), 3.6% more cell area
+(660,630 um^2 against 637,469 um^2, most of the unit in the west
+corridor's middle and lower part), a clock tree of ``sg13g2_buf_8`` and
+``sg13g2_buf_4`` routed without non-default rules, with 7 repeaters that
+the ECO added on its longest nets, and its own scan chains (the same
+eight ports, 664 or 665 ``clk`` flops in chains 0 to 6 and 59 ``pclk``
+flops in chain 7). ``make REV=blank views`` writes its views under
+``build/flow-blank/views/``; run 30's passed the views check. The
+revision is signed off: ``SIGNOFF PASS xeng-blank`` on run 30's layout,
+with every project check passing.
 
 Not signed off
 ==============
 
 The release table in the README lists every target with its result and
-every open item with its cause. The base is signed off from a clean
-checkout (run 17, and again in run 20 with the same layout), and the
-blanking revision in run 20 (``SIGNOFF PASS xeng-blank``). Run 20 began as
-one ``make signoff`` from a clean clone, but the revision's ECO and its
-sign-off ran by hand after commits that the running ``make`` had not read
-(runs record, run 20). The TopMetal2 landing above is an assumption, and
-current density in the grid is not judged by sign-off.
+every open item with its cause. Both revisions are built by one ``make
+signoff`` from a clean checkout (run 30). The base is signed off by it
+(``SIGNOFF PASS xeng``); the revision's sign-off in it failed only on two
+rows of ``signoff/pending`` that nothing failed under any longer, and
+with the rows removed its sign-off of the same layout gave ``SIGNOFF PASS
+xeng-blank`` (runs record, run 30). The TopMetal2 landing above is an
+assumption, and current density in the grid is not judged by sign-off.

@@ -3,8 +3,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(the base: run 25, release 1.1; the blanking revision, rows
-``xeng-blank``: run 20, release 1.0); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
+(both revisions: run 30, release 1.1; the blanking revision's rows
+``xeng-blank`` from its second sign-off of run 30's layout); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
 
@@ -456,3 +456,12 @@ has its record beside this file.
      - 0
      - 0 (revision)
      - revision 660,599 um^2, 60.96 mW
+   * - 30 release 1.1, both revisions, clean clone of eecc48e
+     - 2
+     - base: SIGNOFF PASS xeng, every project check and views pass; revision: every item passed, SIGNOFF FAIL only on its two pending rows; with them removed, SIGNOFF PASS xeng-blank on the same layout (run 30 record)
+     - +0.354 (base), +0.069 (revision)
+     - 0
+     - +0.043, +0.025 (fast)
+     - 0
+     - 0
+     - 637,469 and 660,630 um^2, 63.06 and 60.96 mW
