@@ -415,34 +415,35 @@ farther than 400 um along its route gets an ``sg13g2_buf_8`` on the way
 branch"), and the ECO adds a repeater where a routed pin is over 0.14 ns
 ("The ECO's modes").
 
-The base's routed tree of release 1.1 (run 25, the project's clock report
+The base's routed tree of release 1.1 (run 30, the project's clock report
 on sign-off's extraction, mode func):
 
 .. csv-table::
    :header: Corner,Register insertion mean (ns),Spread (ns),SRAM offset (ns),SRAM spread (ns),Worst tree pin (ns)
    :widths: auto
 
-   slow,2.230,0.922,0.597,0.019,0.140
-   typical,1.383,0.558,0.375,0.014,0.094
-   fast,0.916,0.362,0.249,0.019,0.067
+   slow,2.198,0.783,0.555,0.054,0.133
+   typical,1.362,0.481,0.351,0.034,0.091
+   fast,0.902,0.318,0.234,0.029,0.067
 
 Release 1.0's base read 2.494 ns and 1.045 ns at slow. The blanking
-revision's tree of trial 26b (its release 1.1 layout, which no release run
-has built yet; runs 26 and 27 record):
+revision's tree of release 1.1 (run 30):
 
 .. csv-table::
    :header: Corner,Register insertion mean (ns),Spread (ns),SRAM offset (ns),SRAM spread (ns),Worst tree pin (ns)
    :widths: auto
 
-   slow,2.552,1.222,0.674,0.050,0.139
-   typical,1.568,0.743,0.400,0.027,0.097
-   fast,1.024,0.487,0.242,0.016,0.073
+   slow,2.354,1.134,0.642,0.032,0.148
+   typical,1.453,0.684,0.397,0.021,0.092
+   fast,0.957,0.440,0.259,0.021,0.065
 
 Release 1.0's revision read 2.800 ns and 1.110 ns at slow. The spread is
 above the 0.5 ns that the tree aims at in both revisions, and the groups'
 trees are balanced by the tree builder alone: a group of few registers
 comes out late, as the revision's reset synchroniser did (0.597 ns after
-the mean in trial 26a, the ECO's port register step). The route round the strips still costs the
+the mean in trial 26a), and so does a gated branch far from its leaf
+(``acc_q[0]``, 0.575 ns in run 29); the ECO's port register step brings
+such registers forward. The route round the strips still costs the
 base 88 clock nets of 300 um or more, whose drivers draw 1.81 mW (run 23,
 against 120 nets and 4.25 mW in release 1.0; run 21's scripts).
 
