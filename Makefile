@@ -120,7 +120,7 @@ else
 ECO_VARS := $(ECO_STEPS)
 endif
 
-.PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image clean-flow FORCE
+.PHONY: all ci power-sources model-check fourstate scan-shift synth floorplan global-place place cts global-route route gds signoff signoff-rev views check-frozen check-frozen-selftest clock-report clock-report-selftest check-sdc ci-flow check-floorplan area-report timing-report early layout-image antenna-strict antenna-strict-selftest clean-flow FORCE
 all: place
 
 # Stage inputs by content
@@ -167,7 +167,7 @@ $(STAMPS)/tree: $(RESULTS)/3_place.odb FORCE
 	$(call write_stamp,tree,$(STAMPS)/detail_place flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_regions.tcl flow/clock_slew.tcl flow/sram_clock.tcl flow/cts_post.tcl flow/rebuffer_chains.tcl constraints/xeng_flow.sdc,$(TREE_VARS))
 
 $(STAMPS)/global_route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl $(ROUTE_FILES),$(ROUTE_VARS))
+	$(call write_stamp,routing,$(STAMPS)/tree flow/grt_pre.tcl flow/sram_diodes.tcl flow/grt_post.tcl flow/rebuffer_chains.tcl $(ROUTE_FILES),$(ROUTE_VARS))
 
 $(STAMPS)/detail_route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call write_stamp,routing,$(STAMPS)/global_route)
@@ -176,7 +176,7 @@ $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,finishing,$(STAMPS)/detail_route flow/final_report_ir.tcl)
 
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
-	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/wire_rc.tcl scripts/open_nets.py constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML) $(ECO_FILES),$(ECO_VARS))
+	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/sram_diodes.tcl flow/wire_rc.tcl scripts/open_nets.py constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML) $(ECO_FILES),$(ECO_VARS))
 
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -286,6 +286,17 @@ early:
 ci-flow: global-place
 	$(MAKE) --no-print-directory check-floorplan area-report early scan-shift
 
+# Antennas in a revision's final GDS by the kit's deck made strict
+# (scripts/antenna_strict.sh), and the same check on a drawn layout that it
+# must fail (scripts/antenna_strict_selftest.sh)
+ANTENNA_GDS ?= $(RESULTS_ECO)/6_final.gds
+ANTENNA_THREADS ?= 2
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) xeng $(WORK)/antenna-strict $(ANTENNA_THREADS)
+
+antenna-strict-selftest:
+	scripts/antenna_strict_selftest.sh build/antenna-selftest
+
 # Layout picture for the documents
 LAYOUT_DB ?= $(RESULTS)/3_place.odb
 LAYOUT_PNG ?= doc/layout.png
@@ -380,6 +391,7 @@ ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory fourstate
 	scripts/open_nets_selftest.sh
+	$(MAKE) --no-print-directory antenna-strict-selftest
 	$(MAKE) --no-print-directory ci-flow THREADS=8
 	@pid=$$(cat build/ci-function.pid); \
 	  while kill -0 $$pid 2>/dev/null; do sleep 5; done; \

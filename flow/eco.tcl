@@ -79,7 +79,11 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+# grt_pre.tcl's layer settings; its diode step is the flow's, and the ECO
+# runs the same procedures after its repairs (below)
+set ::eco_session 1
 source [file join [file dirname [info script]] grt_pre.tcl]
+source [file join [file dirname [info script]] sram_diodes.tcl]
 # A revision may set ECO_GRT_TCL to its own global-route settings: the
 # blanking revision's (flow/grt_blank.tcl) let its incremental routes end
 # with overflow for detailed routing to clear. The base sets none.
@@ -1083,6 +1087,11 @@ proc eco_destroy_changed {before} {
   puts "eco: wires removed from $destroyed nets"
 }
 
+# Antenna diodes for the SRAM pins and the SRAM-driven cell inputs that
+# the repairs left without one (flow/sram_diodes.tcl): a repair buffer in
+# front of an SRAM input, or a hold buffer behind an SRAM output, puts a
+# pin on a new net
+sram_diodes eco
 eco_legalise $masters
 eco_destroy_changed $before
 
@@ -1148,6 +1157,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set mended [eco_mend_pins "r"]
 puts "eco: $mended cells changed or added on the global routes"
+incr mended [sram_diodes ecor]
 if {$mended} {
   eco_legalise $masters_routed
   eco_destroy_changed $routed

@@ -18,3 +18,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set ::env(SETUP_SLACK_MARGIN) 0.2
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# Antenna diodes at the SRAM pins before the first global route
+# (flow/sram_diodes.tcl). The ECO reads this file for the settings above
+# and places its own diodes after its repairs.
+if {![info exists ::eco_session]} {
+  source [file join [file dirname [info script]] sram_diodes.tcl]
+  sram_diodes flow
+  sram_diodes_legalise
+}

@@ -30,6 +30,14 @@ slow="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $PD
 typ="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
 fast="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
 
+# Antennas by the kit's deck made strict (scripts/antenna_strict.sh), which
+# sign-off's antenna check does not measure: the macros' own metal and
+# gates, and a diffusion counted only from the layer that joins it. It takes
+# over half an hour, so it runs beside the rest and is read at the end.
+antenna_threads=${ANTENNA_THREADS:-2}
+scripts/antenna_strict.sh "$results/6_final.gds" xeng "$work/antenna-strict" "$antenna_threads" > "$out/antenna_strict.log" 2>&1 &
+antenna_pid=$!
+
 # The command's whole run, every mode at every corner
 echo "== signoff run"
 # RECORD=1 renews runs/signoff.csv from this run (commit it afterwards)
@@ -126,6 +134,12 @@ if klayout -b -r scripts/topmetal2_check.py -rd make_bad="$out/topmetal2_bad.gds
   echo "topmetal2 check passed a GDS with TopMetal2"
   failed+=("topmetal2_selftest")
 fi
+
+echo "== antenna_strict"
+wait "$antenna_pid" || true
+grep -A12 "antenna rules read" "$out/antenna_strict.log" | head -14
+tail -1 "$out/antenna_strict.log"
+grep -q "^antenna_strict: pass" "$out/antenna_strict.log" || failed+=("antenna_strict")
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "make signoff: $config_name FAIL ${failed[*]}"
