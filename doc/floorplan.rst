@@ -486,6 +486,40 @@ passes, so routing and the ECO add no special shape. Sign-off's own
 ``[frozen]`` table in ``signoff/xeng-blank.toml`` holds ports, pins, pin
 order, outline and the TopMetal1 layer to the base's final layout.
 
+Antenna diodes
+==============
+
+``check_antennas`` judges a net into an SRAM by the macro's LEF, which
+gives each input's gate area but whose own metal to that gate
+(``ANTENNAPARTIALMETALAREA``, up to 41% of the technology LEF's ratio of
+200) the check does not count. The kit's antenna deck reads the macro's
+metal and gates in the GDS, but counts a driver's diffusion as protection
+even where only a higher metal joins it. So a route into an SRAM input
+can pass both and still break the rule while its lower layers are
+etched.
+
+Before the first global route, ``flow/sram_diodes.tcl`` (from
+``flow/grt_pre.tcl``) puts an ``sg13g2_antennanp`` beside every signal
+input of each SRAM and beside every cell input that an SRAM output
+drives, then legalises every cell. On the base, that is 856 pins: the
+address, data, enable and clock inputs, and the read-data registers' ``D``
+pins. Inputs driven by a tie cell get none. ``flow/tie_share.tcl`` keeps
+each tie cell within 20 um of its pins, and the tie's own diffusion joins
+the net from Metal1. The halo keeps each diode 20 um off the SRAM's edge.
+The ECO runs the same procedure after its repairs and again after its
+second mending. It adds a diode wherever a pin has none on its net within
+80 um, as at a repair buffer put in front of an SRAM input.
+
+The antennas of each revision's final GDS are checked by the kit's deck
+made strict at run time (``scripts/antenna_strict.sh``, in
+``scripts/make_signoff.sh``). There, a diffusion protects a net only from
+the layer that joins it, every net is held to the ratio of 200 (Ant.b)
+and the via ratio of 20 (Ant.d), and any item fails. ``make ci`` runs the
+same check on a drawn layout of three gates (``make
+antenna-strict-selftest``). It must report the gate with no diode and the
+gate whose diode joins only through Metal2. The kit's deck as shipped
+must report the first and pass the second.
+
 Checks
 ======
 

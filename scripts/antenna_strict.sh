@@ -24,6 +24,9 @@ fail() { echo "antenna_strict: FAIL $*"; exit 1; }
 [ -f "$gds" ] || fail "no GDS $gds"
 command -v klayout >/dev/null || fail "klayout is not installed"
 rm -rf "$out"; mkdir -p "$out"
+# KLayout takes a relative report path from the layout's folder
+out=$(realpath "$out")
+gds=$(realpath "$gds")
 
 # 1. the diode flag off, so that every net is held to Ant.b's and Ant.d's
 #    ratios; 2. and 3. each layer's and via's area counted as nothing where
@@ -44,4 +47,9 @@ status=$?
 echo "antenna_strict: deck ended at $(date -u +%H:%M:%S) with status $status"
 [ $status -eq 124 ] && fail "the deck did not end within $limit s"
 [ $status -eq 0 ] || { tail -5 "$out/klayout.log"; fail "klayout ended with status $status"; }
+# KLayout ends with status 0 when it cannot write the report
+if grep -q "ERROR" "$out/klayout.log"; then
+  grep -m3 "ERROR" "$out/klayout.log"
+  fail "klayout reported an error"
+fi
 python3 scripts/antenna_report.py "$out/antenna.lyrdb" "$gds" "$top"

@@ -8,6 +8,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=${1:-build/antenna-selftest}
 rm -rf "$out"; mkdir -p "$out"
+# KLayout takes a relative report path from the layout's folder
+out=$(realpath "$out")
 fail() { echo "antenna-strict-selftest: FAIL $*"; exit 1; }
 python3 scripts/antenna_strict_selftest.py "$out/test.gds" || fail "the test layout was not drawn"
 
