@@ -60,8 +60,12 @@ RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 # now build. Last, the tree builder's delay buffers come off the clock path
 # of a port register that arrives over 0.40 ns after the registers' mean
 # (bar 0.5 ns; trial 26a: the revision's reset synchroniser at 0.597 ns).
+# SRAM outputs count as over from 25% under their 64 fF (run 31's
+# revision: 50.6 fF at the ECO, 68.28 fF at sign-off), and setup is
+# repaired again to 0.2 ns on the global routes of the changed nets (run
+# 31's revision: +0.07 ns there, -0.086 ns at sign-off).
 ECO_STEPS := ECO_CLOCK_SLEW=0.14 ECO_SRAM_SPREAD_MAX=0.08 ECO_SRAM_OFFSET_MAX=0.68 ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1 \
-  ECO_PORT_SKEW_MAX=0.40
+  ECO_PORT_SKEW_MAX=0.40 ECO_MACRO_CAP_MARGIN=25 ECO_ROUTED_SETUP_MARGIN=0.2
 
 # What the blanking revision sets in place of the base's floorplan, pin,
 # macro, row and grid scripts

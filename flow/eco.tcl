@@ -22,6 +22,9 @@
 #   ECO_RESET_SPLIT           1: reset pins moved off hold delay cells
 #   ECO_PORT_SKEW_MAX         ns: late port registers' delay buffers removed while over it
 #   ECO_REROUTE_NETS          signal nets routed again, whose extraction left a pin apart
+#   ECO_MACRO_MARGIN          percent: SRAM pins count as over this far under their limits (default 20)
+#   ECO_MACRO_CAP_MARGIN      percent: the same for SRAM outputs' capacitance (default ECO_MACRO_MARGIN)
+#   ECO_ROUTED_SETUP_MARGIN   ns: setup repaired again to it on the global routes of the changed nets
 
 foreach name {ECO_IN ECO_OUT ECO_SPEF_SLOW ECO_SPEF_TYP ECO_SPEF_FAST ECO_FUNC_SDC ECO_SHIFT_SDC TYP_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -114,6 +117,123 @@ puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Drivers of pins that repair_design leaves over their limit
+# It left nine SRAM address pins over the macro's 0.6 ns in run 13d's ECO,
+# each driven by a one-unit gate 50 um away, so those drivers go up one
+# drive strength at a time, up to three rounds.
+#
+# SRAM pins count as over from ECO_MACRO_MARGIN percent under their limit:
+# the ECO's own routing moves the nets that it touches and their
+# neighbours, and run 14's sign-off found an SRAM address pin at 0.6129 ns
+# that the ECO had read at 0.533 ns (10% under the macro's 0.5952 ns), and
+# an SRAM data output at 65.15 fF against 64 fF. The SRAM's limits are read
+# from its Liberty view at the slow corner.
+set macro_margin [expr {[info exists ::env(ECO_MACRO_MARGIN)] ? $::env(ECO_MACRO_MARGIN) : 20}]
+proc liberty_limit {attribute} {
+  set value ""
+  foreach lib $::env(SLOW_LIBS) {
+    if {![string match "*RM_IHPSG13*" [file tail $lib]]} continue
+    set f [open $lib]
+    foreach line [split [read $f] "\n"] {
+      if {[regexp "^\\s*${attribute}\\s*:\\s*\"?(\[0-9.eE+-\]+)\"?" $line -> v]} {
+        set value [expr {$value eq "" ? $v : min($value, $v)}]
+      }
+    }
+    close $f
+  }
+  if {$value eq ""} {
+    error "eco: no $attribute in the SRAM's slow Liberty view"
+  }
+  return $value
+}
+# SRAM outputs count as over from ECO_MACRO_CAP_MARGIN percent under the
+# capacitance limit (default: ECO_MACRO_MARGIN). In run 31's blanking
+# revision u_acc_s1_l0/u_macro/A_DOUT[20] read 50.5 fF on the ECO's input
+# extraction and 50.6 fF after its global routes, and sign-off found
+# 68.28 fF against 64 fF once the ECO had routed it again.
+set macro_cap_margin [expr {[info exists ::env(ECO_MACRO_CAP_MARGIN)] ? $::env(ECO_MACRO_CAP_MARGIN) : $macro_margin}]
+set sram_slew_limit [liberty_limit max_transition]
+set sram_cap_limit [liberty_limit max_capacitance]
+puts [format "eco: SRAM pins over %.4f ns slew (%d%% under the limit) or %.4f pF (%d%% under) count as over" \
+        [expr {$sram_slew_limit * (100 - $macro_margin) / 100.0}] $macro_margin \
+        [expr {$sram_cap_limit * (100 - $macro_cap_margin) / 100.0}] $macro_cap_margin]
+
+# SRAM signal pins as {name iterm} (clock pins left out)
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend sram_pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $iterm]
+  }
+}
+
+# Total capacitance (pF) of the net at an output pin, at the slow corner
+proc net_cap {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return 0.0
+  }
+  sta::redirect_string_begin
+  report_net -corner slow -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  # A range (rise-fall) reads as two numbers; the first pattern took both
+  # as one until run 20's trial
+  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> lo hi]} {
+    error "eco: no capacitance for [get_full_name $net]"
+  }
+  return [expr {$hi eq "" ? $lo : max($lo, $hi)}]
+}
+
+proc eco_violating_pins {} {
+  global sram_pins sram_slew_limit sram_cap_limit macro_margin macro_cap_margin
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set slew_bar [expr {$sram_slew_limit * (100 - $macro_margin) / 100.0}]
+  set cap_bar [expr {$sram_cap_limit * (100 - $macro_cap_margin) / 100.0}]
+  foreach item $sram_pins {
+    lassign $item name iterm
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    if {[$iterm isInputSignal]} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $slew_bar} {
+        lappend pins $name
+      }
+    } elseif {[$iterm isOutputSignal] && [net_cap $pin] > $cap_bar} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The SRAM pins over their bars on sign-off's extraction of the routed
+# input, read before any edit: once repair_design and the steps below have
+# touched a net or its neighbours, the session times it on estimates. In
+# run 31's blanking revision u_acc_s1_l2/u_macro/A_ADDR[2] and
+# u_acc_s0_l3/u_macro/A_ADDR[2] read 0.597 and 0.579 ns here, each behind
+# an sg13g2_o21ai_1, which has no larger size; the mending below then read
+# them under 0.456 ns and left them, and sign-off found 0.694 and
+# 0.685 ns against 0.5952 ns. The first mending treats these pins as over
+# whatever it reads later.
+set sram_over_routed {}
+set sram_pin_names [lmap item $sram_pins {lindex $item 0}]
+foreach name [eco_violating_pins] {
+  if {$name in $sram_pin_names} {
+    lappend sram_over_routed $name
+  }
+}
+puts "eco: [llength $sram_over_routed] SRAM pins over their bars on the routed extraction"
+
 
 
 # Slew, capacitance and fanout of signal nets
@@ -693,97 +813,6 @@ if {[eco_env ECO_PORT_SKEW_MAX] ne ""} {
   puts "eco: $port_moved port register clock pins moved up one level"
 }
 
-# Drivers of pins that repair_design leaves over their limit
-# It left nine SRAM address pins over the macro's 0.6 ns in run 13d's ECO,
-# each driven by a one-unit gate 50 um away, so those drivers go up one
-# drive strength at a time, up to three rounds.
-#
-# SRAM pins count as over from ECO_MACRO_MARGIN percent under their limit:
-# the ECO's own routing moves the nets that it touches and their
-# neighbours, and run 14's sign-off found an SRAM address pin at 0.6129 ns
-# that the ECO had read at 0.533 ns (10% under the macro's 0.5952 ns), and
-# an SRAM data output at 65.15 fF against 64 fF. The SRAM's limits are read
-# from its Liberty view at the slow corner.
-set macro_margin [expr {[info exists ::env(ECO_MACRO_MARGIN)] ? $::env(ECO_MACRO_MARGIN) : 20}]
-proc liberty_limit {attribute} {
-  set value ""
-  foreach lib $::env(SLOW_LIBS) {
-    if {![string match "*RM_IHPSG13*" [file tail $lib]]} continue
-    set f [open $lib]
-    foreach line [split [read $f] "\n"] {
-      if {[regexp "^\\s*${attribute}\\s*:\\s*\"?(\[0-9.eE+-\]+)\"?" $line -> v]} {
-        set value [expr {$value eq "" ? $v : min($value, $v)}]
-      }
-    }
-    close $f
-  }
-  if {$value eq ""} {
-    error "eco: no $attribute in the SRAM's slow Liberty view"
-  }
-  return $value
-}
-set sram_slew_limit [liberty_limit max_transition]
-set sram_cap_limit [liberty_limit max_capacitance]
-puts [format "eco: SRAM pins over %.4f ns slew or %.4f pF count as over (%d%% under the Liberty limits)" \
-        [expr {$sram_slew_limit * (100 - $macro_margin) / 100.0}] [expr {$sram_cap_limit * (100 - $macro_margin) / 100.0}] $macro_margin]
-
-# SRAM signal pins as {name iterm} (clock pins left out)
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {![$inst isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    lappend sram_pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $iterm]
-  }
-}
-
-# Total capacitance (pF) of the net at an output pin, at the slow corner
-proc net_cap {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] != 1} {
-    return 0.0
-  }
-  sta::redirect_string_begin
-  report_net -corner slow -digits 5 [get_full_name $net]
-  set text [sta::redirect_string_end]
-  # A range (rise-fall) reads as two numbers; the first pattern took both
-  # as one until run 20's trial
-  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> lo hi]} {
-    error "eco: no capacitance for [get_full_name $net]"
-  }
-  return [expr {$hi eq "" ? $lo : max($lo, $hi)}]
-}
-
-proc eco_violating_pins {} {
-  global sram_pins sram_slew_limit sram_cap_limit macro_margin
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  set slew_bar [expr {$sram_slew_limit * (100 - $macro_margin) / 100.0}]
-  set cap_bar [expr {$sram_cap_limit * (100 - $macro_margin) / 100.0}]
-  foreach item $sram_pins {
-    lassign $item name iterm
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} continue
-    if {[$iterm isInputSignal]} {
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $slew_bar} {
-        lappend pins $name
-      }
-    } elseif {[$iterm isOutputSignal] && [net_cap $pin] > $cap_bar} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 # The mending of the pins over their limits, as one procedure: it runs on
 # the routed parasitics before the other repairs, and again on the global
 # routes of the changed nets after them (below). TAG goes into the new
@@ -792,9 +821,14 @@ proc eco_mend_pins {tag} {
   global block dbu sram_pins
   set upsized 0
   set largest {}
+  global sram_over_routed
   for {set round 0} {$round < 3} {incr round} {
     set changed 0
-    foreach name [eco_violating_pins] {
+    set names [eco_violating_pins]
+    if {$round == 0 && $tag eq ""} {
+      set names [lsort -unique [concat $names $sram_over_routed]]
+    }
+    foreach name $names {
       set pin [get_pins -quiet $name]
       if {[llength $pin] != 1} continue
       set net [get_nets -quiet -of_objects $pin]
@@ -834,6 +868,9 @@ proc eco_mend_pins {tag} {
   # it that takes every load of its net.
   set buffered 0
   set over [eco_violating_pins]
+  if {$tag eq ""} {
+    set over [lsort -unique [concat $over $sram_over_routed]]
+  }
   foreach name [lsort -unique $largest] {
     if {$name ni $over} continue
     set pin [get_pins -quiet $name]
@@ -1155,7 +1192,27 @@ foreach net [$block getNets] {
   dict set routed [$net getName] [net_signature $net]
 }
 global_route -start_incremental
+# Setup and hold again on these routes (ECO_ROUTED_SETUP_MARGIN, ns;
+# unset: no step). The repairs above time the nets that they make without
+# a wire: in run 31's blanking revision the setup repair read +0.07 ns on
+# these routes, and sign-off found -0.086 ns at
+# g_lane[1].u_lane/write_data[13]$_DFF_PN0_, through the weak driver
+# step's two new buffers (87 and 82 fF once routed) and a fanout chain of
+# sg13g2_buf_1 and _2 into 84 and 152 fF.
+set retimed 0
+if {[eco_env ECO_ROUTED_SETUP_MARGIN] ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_routed $name] || [dict get $masters_routed $name] ne [[$inst getMaster] getName]} {
+      incr retimed
+    }
+  }
+  puts "eco: $retimed cells changed or added by the repairs on the global routes"
+}
 set mended [eco_mend_pins "r"]
+incr mended $retimed
 puts "eco: $mended cells changed or added on the global routes"
 incr mended [sram_diodes ecor]
 if {$mended} {
@@ -1170,6 +1227,33 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {[llength [eco_violating_pins]]} {
   puts "eco: pins still over after the second mending: [eco_violating_pins]"
 }
+# The SRAM pins nearest their limits, as this session reads them, for
+# comparison with sign-off's extraction of the routed result
+proc eco_sram_worst {count} {
+  global sram_pins
+  set slews {}
+  set caps {}
+  foreach item $sram_pins {
+    lassign $item name iterm
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    if {[$iterm isInputSignal]} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne ""} {
+        lappend slews [list $name $slew]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      lappend caps [list $name [net_cap $pin]]
+    }
+  }
+  foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 [expr {$count - 1}]] {
+    puts [format "eco: SRAM input %s slew %.3f ns" {*}$item]
+  }
+  foreach item [lrange [lsort -real -decreasing -index 1 $caps] 0 [expr {$count - 1}]] {
+    puts [format "eco: SRAM output %s net %.1f fF" [lindex $item 0] [expr {[lindex $item 1] * 1000.0}]]
+  }
+}
+eco_sram_worst 8
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
   puts "eco: trial, stopped before detailed routing"
   exit 0
