@@ -187,8 +187,29 @@ proc net_cap {pin} {
   return [expr {$hi eq "" ? $lo : max($lo, $hi)}]
 }
 
+# Each SRAM signal pin's reading as {name kind value}: an input's slew
+# (ns) or the capacitance of an output's net (pF)
+proc eco_sram_readings {} {
+  global sram_pins
+  set readings {}
+  foreach item $sram_pins {
+    lassign $item name iterm
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    if {[$iterm isInputSignal]} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne ""} {
+        lappend readings [list $name slew $slew]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      lappend readings [list $name cap [net_cap $pin]]
+    }
+  }
+  return $readings
+}
+
 proc eco_violating_pins {} {
-  global sram_pins sram_slew_limit sram_cap_limit macro_margin macro_cap_margin
+  global sram_slew_limit sram_cap_limit macro_margin macro_cap_margin
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -200,16 +221,9 @@ proc eco_violating_pins {} {
   }
   set slew_bar [expr {$sram_slew_limit * (100 - $macro_margin) / 100.0}]
   set cap_bar [expr {$sram_cap_limit * (100 - $macro_cap_margin) / 100.0}]
-  foreach item $sram_pins {
-    lassign $item name iterm
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} continue
-    if {[$iterm isInputSignal]} {
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $slew_bar} {
-        lappend pins $name
-      }
-    } elseif {[$iterm isOutputSignal] && [net_cap $pin] > $cap_bar} {
+  foreach reading [eco_sram_readings] {
+    lassign $reading name kind value
+    if {($kind eq "slew" && $value > $slew_bar) || ($kind eq "cap" && $value > $cap_bar)} {
       lappend pins $name
     }
   }
@@ -1230,20 +1244,14 @@ if {[llength [eco_violating_pins]]} {
 # The SRAM pins nearest their limits, as this session reads them, for
 # comparison with sign-off's extraction of the routed result
 proc eco_sram_worst {count} {
-  global sram_pins
   set slews {}
   set caps {}
-  foreach item $sram_pins {
-    lassign $item name iterm
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} continue
-    if {[$iterm isInputSignal]} {
-      set slew [get_property $pin slew_max]
-      if {$slew ne ""} {
-        lappend slews [list $name $slew]
-      }
-    } elseif {[$iterm isOutputSignal]} {
-      lappend caps [list $name [net_cap $pin]]
+  foreach reading [eco_sram_readings] {
+    lassign $reading name kind value
+    if {$kind eq "slew"} {
+      lappend slews [list $name $value]
+    } else {
+      lappend caps [list $name $value]
     }
   }
   foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 [expr {$count - 1}]] {
