@@ -118,7 +118,11 @@ ROUTE_VARS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_blank.tcl \
   SKIP_ANTENNA_REPAIR=1 SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=
 ROUTE_FILES := flow/grt_blank.tcl
 # The ECO's incremental routes take the same settings (flow/eco.tcl).
-ECO_VARS := ECO_GRT_TCL=$(CURDIR)/flow/grt_blank.tcl $(ECO_STEPS)
+# On its global routes the revision's setup is repaired again to 0.35 ns:
+# in run 31b, repaired to 0.2 ns there, g_lane[1].u_lane/write_data[17]
+# read over 0.17 ns and sign-off found -0.0015 ns, through a chain of
+# fanout buffers of sg13g2_buf_1 and _2 into 50 to 140 fF.
+ECO_VARS := ECO_GRT_TCL=$(CURDIR)/flow/grt_blank.tcl $(filter-out ECO_ROUTED_SETUP_MARGIN=%,$(ECO_STEPS)) ECO_ROUTED_SETUP_MARGIN=0.35
 ECO_FILES := flow/grt_blank.tcl flow/grt_pre_blank.tcl
 else
 ECO_VARS := $(ECO_STEPS)
