@@ -514,6 +514,24 @@ Run 30's ECO did the same, and its sign-off found no pin over; the
 revision's worst SRAM pin was ``u_acc_s0_l0``'s ``A_ADDR[7]`` at
 0.518 ns. In the base the second mending found nothing to do.
 
+The session times the nets that the repairs touch on estimates, and these
+can read well under sign-off's extraction. The ECO therefore reads the
+SRAM pins first, on its input extraction, before any edit. A pin over
+its bar there counts as over in the first mending, whatever the session
+reads later. In run 31a's blanking revision two address pins behind
+``sg13g2_o21ai_1`` (no larger size) read 0.597 and 0.579 ns there. The
+mending read them under 0.456 ns and left them, and sign-off found 0.694
+and 0.685 ns. SRAM outputs count as over from 25% under their 64 fF
+(``ECO_MACRO_CAP_MARGIN``; inputs stay at 20%). In the same run,
+``u_acc_s1_l0/u_macro/A_DOUT[20]`` read 50.6 fF at the ECO and 68.28 fF at
+sign-off. Before the second mending, setup is repaired again on the
+global routes of the changed nets, and hold after it
+(``ECO_ROUTED_SETUP_MARGIN``). The base repairs to 0.2 ns there and the
+revision to 0.35 ns. In the revision, a path through the weak driver
+step's new buffers and a chain of ``sg13g2_buf_1`` fanout buffers read
++0.07 ns on these routes and -0.086 ns at sign-off (run 31a). Repaired to
+0.2 ns, it read over 0.17 ns and then -0.0015 ns at sign-off (run 31b).
+
 The ECO has six more steps, switched on for both revisions by
 ``ECO_STEPS`` in the Makefile. They came with the blanking revision's
 tree, and release 1.0's base ran without them:

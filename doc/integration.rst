@@ -63,8 +63,8 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` in run 30's ``make signoff`` from a clean
-checkout (release 1.1), on its final database (flow variant ``eco``, the
+They come from ``make views`` in run 31b (runs record, run 31; release
+1.1 with the antenna diodes), on its final database (flow variant ``eco``, the
 signed-off layout) with the sign-off SPEF of each corner, in functional
 mode, and are the latencies that the Liberty views carry (see Views).
 
@@ -76,20 +76,20 @@ mode, and are the latencies that the Liberty views carry (see Views).
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.134
-     - 1.326
-     - 0.881
+     - 2.120
+     - 1.317
+     - 0.875
    * - ``pclk``
-     - 0.810
-     - 0.509
-     - 0.345
+     - 0.813
+     - 0.511
+     - 0.346
 
-The same measure with the functional SDC as it stands reads 2.198 ns for
-``clk`` at slow (run 30's clock report), because that SDC drives the port
-from an ``sg13g2_buf_4``. Run 30's views check read every port slack of
+The same measure with the functional SDC as it stands reads 2.186 ns for
+``clk`` at slow (run 31b's clock report), because that SDC drives the port
+from an ``sg13g2_buf_4``. Run 31b's views check read every port slack of
 the hand-off SDC in plain OpenSTA equal to the helper session's at every
 mode and corner (largest difference under 0.1 ps). The base draws
-63.06 mW at typical on the workload (run 30's sign-off).
+63.15 mW at typical on the workload (run 31b's sign-off).
 The chip's own driver takes that place.
 
 Power
@@ -338,30 +338,29 @@ registers use the offsets that the base reserved (interface document,
 "Registers"), and ``apb_prdata[23:16]`` now carries a count of closes
 (``SEQ``) beside each blanked-snapshot count.
 
-Chip integration should expect these differences, from run 30 (runs
-record, run 30): the clock insertion delays at the port (``clk`` 2.252,
-1.395 and 0.925 ns, ``pclk`` 0.938, 0.588 and 0.399 ns at slow, typical
-and fast, against the base's 2.134, 1.326 and 0.881 ns and 0.810, 0.509
-and 0.345 ns), the port timing and the power of the revision's own views
-(60.96 mW on the workload, the base's 63.06 mW), 3.6% more cell area
-(660,630 um^2 against 637,469 um^2, most of the unit in the west
+Chip integration should expect these differences, from run 31c (runs
+record, run 31): the clock insertion delays at the port (``clk`` 2.264,
+1.402 and 0.929 ns, ``pclk`` 0.937, 0.587 and 0.398 ns at slow, typical
+and fast, against the base's 2.120, 1.317 and 0.875 ns and 0.813, 0.511
+and 0.346 ns), the port timing and the power of the revision's own views
+(61.17 mW on the workload, the base's 63.15 mW), 4.0% more cell area
+(668,381 um^2 against 642,895 um^2, most of the unit in the west
 corridor's middle and lower part), a clock tree of ``sg13g2_buf_8`` and
-``sg13g2_buf_4`` routed without non-default rules, with 7 repeaters that
-the ECO added on its longest nets, and its own scan chains (the same
+``sg13g2_buf_4`` routed without non-default rules, with the repeaters
+that the ECO added on its longest nets, and its own scan chains (the same
 eight ports, 664 or 665 ``clk`` flops in chains 0 to 6 and 59 ``pclk``
 flops in chain 7). ``make REV=blank views`` writes its views under
-``build/flow-blank/views/``; run 30's passed the views check. The
-revision is signed off: ``SIGNOFF PASS xeng-blank`` on run 30's layout,
-with every project check passing.
+``build/flow-blank/views/``; run 31c's passed the views check. The
+revision is not signed off: its sign-off misses one capacitance limit
+(``fanout18027/X``, 303 fF against 300 fF, listed in
+``signoff/pending``), and every project check passes.
 
 Not signed off
 ==============
 
 The release table in the README lists every target with its result and
-every open item with its cause. Both revisions are built by one ``make
-signoff`` from a clean checkout (run 30). The base is signed off by it
-(``SIGNOFF PASS xeng``); the revision's sign-off in it failed only on two
-rows of ``signoff/pending`` that nothing failed under any longer, and
-with the rows removed its sign-off of the same layout gave ``SIGNOFF PASS
-xeng-blank`` (runs record, run 30). The TopMetal2 landing above is an
+every open item with its cause. Run 31 rebuilt both revisions with the
+antenna diodes (runs record, run 31). The base is signed off (``SIGNOFF
+PASS xeng``, run 31b). The revision's sign-off fails on one capacitance
+limit, which stands in ``signoff/pending`` (run 31c). The TopMetal2 landing above is an
 assumption, and current density in the grid is not judged by sign-off.

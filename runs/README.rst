@@ -2,9 +2,9 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(both revisions: run 30, release 1.1; the blanking revision's rows
-``xeng-blank`` from its second sign-off of run 30's layout); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
+``runs/signoff.csv`` holds the main figures of each revision's last
+sign-off (release 1.1 with the antenna diodes: the base's rows ``xeng``
+from run 31b, the blanking revision's rows ``xeng-blank`` from run 31c); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
 
@@ -465,3 +465,30 @@ has its record beside this file.
      - 0
      - 0
      - 637,469 and 660,630 um^2, 63.06 and 60.96 mW
+   * - 31a antenna diodes, both revisions, from 464df4d's tree stage at b1eb366
+     - 2
+     - base: SIGNOFF PASS xeng, every project check and views pass (the strict antenna check after cfa432a's path fix); revision: SIGNOFF FAIL on SRAM pin slew and capacitance and setup (run 31 record)
+     - +0.212 (base), -0.086 (revision)
+     - 0 (base), -0.103 (revision)
+     - +0.043, +0.036 (fast)
+     - 0
+     - 0
+     - 642,539 and 666,730 um^2, 63.14 and 61.10 mW
+   * - 31b ECO again at 0eaac3b
+     - 2
+     - base: SIGNOFF PASS xeng, every project check and views pass; revision: SIGNOFF FAIL on setup alone (run 31 record)
+     - +0.393 (base), -0.0015 (revision)
+     - 0 (base), -0.0015 (revision)
+     - +0.043, +0.038 (fast)
+     - 0
+     - 0
+     - 642,895 and 667,706 um^2, 63.15 and 61.12 mW
+   * - 31c revision's ECO again at 2570b46
+     - 2
+     - revision: SIGNOFF FAIL on one fanout buffer's capacitance (303 fF against 300), listed in signoff/pending (run 31 record)
+     - +0.158
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 668,381 um^2, 61.17 mW
