@@ -64,6 +64,7 @@ RTL := $(shell grep -o '"[^"]*rtl/[^"]*"' $(DESIGN_JSON) | tr -d '"')
 # revision: 50.6 fF at the ECO, 68.28 fF at sign-off), and setup is
 # repaired again to 0.2 ns on the global routes of the changed nets (run
 # 31's revision: +0.07 ns there, -0.086 ns at sign-off).
+ECO_ELECTRICAL_ROUNDS := 3
 ECO_STEPS := ECO_CLOCK_SLEW=0.14 ECO_SRAM_SPREAD_MAX=0.08 ECO_SRAM_OFFSET_MAX=0.68 ECO_WEAK_SLACK=0.3 ECO_RESET_SPLIT=1 \
   ECO_PORT_SKEW_MAX=0.40 ECO_MACRO_CAP_MARGIN=25 ECO_ROUTED_SETUP_MARGIN=0.2
 
@@ -184,7 +185,7 @@ $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,finishing,$(STAMPS)/detail_route flow/final_report_ir.tcl)
 
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
-	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/sram_diodes.tcl flow/wire_rc.tcl scripts/open_nets.py constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML) $(ECO_FILES),$(ECO_VARS))
+	$(call write_stamp,finishing,$(STAMPS)/finish flow/eco.tcl flow/eco_common.tcl flow/eco_electrical.tcl flow/sram_diodes.tcl flow/wire_rc.tcl scripts/open_nets.py constraints/xeng_func.sdc constraints/xeng_shift.sdc $(SIGNOFF_TOML) $(ECO_FILES),$(ECO_VARS) ECO_ELECTRICAL_ROUNDS=$(ECO_ELECTRICAL_ROUNDS))
 
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -229,6 +230,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish
 # then finished and streamed as the base one is. Nets that the
 # parasitics run names open are routed again by the ECO
 # (scripts/open_nets.py, which fails on any other failure of that run).
+# Then the ECO's electrical rounds (flow/eco_electrical.tcl): the sign-off
+# command extracts the ECO's layout, and the pins within 5% of a slew or
+# capacitance limit or over a fanout limit are mended and routed again,
+# up to ECO_ELECTRICAL_ROUNDS times, until a round finds none; after the
+# last mending round one more extraction lists what is left for sign-off.
 $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	$(MAKE) --no-print-directory check-sdc
 	signoff run $(SIGNOFF_TOML) -D variant=base -j $(THREADS) --only parasitics --out $(WORK)/eco-parasitics \
@@ -248,6 +254,31 @@ $(RESULTS_ECO)/6_final.gds: $(STAMPS)/eco
 	  $(OPENROAD) flow/eco.tcl > $(LOGS_ECO)/5_4_eco.log 2>&1 || { tail -20 $(LOGS_ECO)/5_4_eco.log; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
+	@round=1; while :; do \
+	  out=$(WORK)/eco-electrical-$$round; mend=1; \
+	  [ $$round -gt $(ECO_ELECTRICAL_ROUNDS) ] && mend=0; \
+	  signoff run $(SIGNOFF_TOML) -j $(THREADS) --only parasitics --out $$out > /dev/null \
+	    || echo "eco: electrical round $$round: the parasitics run of the ECO's layout failed ($$out/report.json)"; \
+	  ECO_IN=$(RESULTS_ECO)/6_final.odb ECO_OUT=$(RESULTS_ECO)/6_1_fill.odb \
+	    ECO_SPEF_SLOW=$$out/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$$out/parasitics/fast_1p32V_m40C.spef \
+	    ECO_SPEF_TYP=$$out/parasitics/typ_1p20V_25C.spef \
+	    ECO_FUNC_SDC=constraints/xeng_func.sdc ECO_SHIFT_SDC=constraints/xeng_shift.sdc \
+	    ECO_DRC_REPORT=$(LOGS_ECO)/eco_drc_$$round.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE) $(PLATFORM_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(ECO_VARS) \
+	    ECO_ELECTRICAL_STATUS=$$out/status ECO_ELECTRICAL_ROUND=$$round ECO_ELECTRICAL_MEND=$$mend \
+	    $(OPENROAD) flow/eco_electrical.tcl > $(LOGS_ECO)/5_5_electrical_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS_ECO)/5_5_electrical_$$round.log; exit 1; }; \
+	  grep "^eco_electrical: .* pins within" $(LOGS_ECO)/5_5_electrical_$$round.log; \
+	  status=$$(cat $$out/status) || exit 1; \
+	  echo "eco: electrical round $$round: $$status"; \
+	  case "$$status" in \
+	    mended*) $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds || exit 1 ;; \
+	    clean|listed*|unmended*) break ;; \
+	    *) echo "eco: electrical round $$round: unknown status"; exit 1 ;; \
+	  esac; \
+	  round=$$((round + 1)); \
+	done
 
 synth: $(RESULTS)/1_synth.odb
 

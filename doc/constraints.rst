@@ -532,6 +532,24 @@ step's new buffers and a chain of ``sg13g2_buf_1`` fanout buffers read
 +0.07 ns on these routes and -0.086 ns at sign-off (run 31a). Repaired to
 0.2 ns, it read over 0.17 ns and then -0.0015 ns at sign-off (run 31b).
 
+The ECO's last readings are of the global routes, and its detailed
+routing and antenna repair come after them. In run 31c sign-off found
+``fanout18027/X``, a fanout buffer that the ECO's ``repair_design`` had
+added, at 303 fF against its 300 fF. So the ECO ends in electrical
+rounds on the extraction that sign-off uses (``flow/eco_electrical.tcl``,
+from the Makefile's ECO recipe). The sign-off command's parasitics run
+extracts the ECO's finished layout. The round then lists every signal pin
+within 5% of its slew or capacitance limit, or over its fanout limit,
+antenna diodes aside, at the three corners in ``shift`` and in ``func``.
+With none listed, the layout stands. Otherwise ``repair_design`` mends
+them at that margin, the SRAM diode step follows the new nets, and the
+changed cells are legalised with the rest locked. The changed nets are
+then routed again, and the layout is finished, streamed and extracted
+again. There are up to three mending rounds (``ECO_ELECTRICAL_ROUNDS``),
+then one that only lists. The nets that a round changes are estimated
+from placement: on the global routes, ``repair_design`` stopped on a net
+whose routes missed a diode that the antenna repair had added.
+
 The ECO has six more steps, switched on for both revisions by
 ``ECO_STEPS`` in the Makefile. They came with the blanking revision's
 tree, and release 1.0's base ran without them:

@@ -506,9 +506,11 @@ address, data, enable and clock inputs, and the read-data registers' ``D``
 pins. Inputs driven by a tie cell get none. ``flow/tie_share.tcl`` keeps
 each tie cell within 20 um of its pins, and the tie's own diffusion joins
 the net from Metal1. The halo keeps each diode 20 um off the SRAM's edge.
-The ECO runs the same procedure after its repairs and again after its
-second mending. It adds a diode wherever a pin has none on its net within
-80 um, as at a repair buffer put in front of an SRAM input.
+The ECO runs the same procedure after its repairs, again after its
+second mending, and in each electrical round that mends a pin
+(constraints document, "The ECO's modes"). It adds a diode wherever a pin
+has none on its net within 80 um, as at a repair buffer put in front of
+an SRAM input.
 
 The antennas of each revision's final GDS are checked by the kit's deck
 made strict at run time (``scripts/antenna_strict.sh``, in
