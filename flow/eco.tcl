@@ -758,30 +758,10 @@ proc eco_mend_pins {tag} {
       set names [lsort -unique [concat $names $sram_over_routed]]
     }
     foreach name $names {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] != 1} continue
-      set db_net [sta::sta_to_db_net $net]
-      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set inst [$driver instance]
-        set master [get_property $inst ref_name]
-        if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} continue
-        set done 0
-        foreach bigger {2 4 8 16} {
-          if {$bigger <= $size} continue
-          set cell [get_lib_cells -quiet */${base}_$bigger]
-          if {[llength $cell] == 0 || [get_property [lindex $cell 0] dont_use]} continue
-          replace_cell [get_full_name $inst] [get_name [lindex $cell 0]]
-          puts "eco: [get_full_name $inst] $master to ${base}_$bigger for $name"
-          incr changed
-          set done 1
-          break
-        }
-        if {!$done} {
-          lappend largest $name
-        }
+      lassign [eco_upsize_drivers $name] count at_largest
+      incr changed $count
+      if {$at_largest} {
+        lappend largest $name
       }
     }
     incr upsized $changed

@@ -79,8 +79,7 @@ global_route -start_incremental
 # to remove and detailed routing changed 1,024 nets (run 13d); without it,
 # 637, but hold at an upsized SRAM address driver then missed by 0.040 ns
 # at fast (run 13g), so the ECO of the signed-off run 13d stands.
-# An electrical round sets ::eco_estimate to -placement (flow/eco_electrical.tcl)
-estimate_parasitics [expr {[info exists ::eco_estimate] ? $::eco_estimate : "-global_routing"}]
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner typ $::env(ECO_SPEF_TYP)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -92,6 +91,42 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 # left it at -0.307 ns (run 14: -0.020 ns).
 read_sdc $::env(ECO_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# Each cell driving the net at pin NAME goes up one drive strength, to the
+# next of 2, 4, 8 and 16 that the library has and may use. Clock nets and
+# drivers without a size in their name (the SRAMs) are left. Returns
+# {upsized at_largest}: the drivers upsized, and 1 where a driver had no
+# larger size.
+proc eco_upsize_drivers {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { return {0 0} }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} { return {0 0} }
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} { return {0 0} }
+  set upsized 0
+  set at_largest 0
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set inst [$driver instance]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} continue
+    set done 0
+    foreach bigger {2 4 8 16} {
+      if {$bigger <= $size} continue
+      set cell [get_lib_cells -quiet */${base}_$bigger]
+      if {[llength $cell] == 0 || [get_property [lindex $cell 0] dont_use]} continue
+      replace_cell [get_full_name $inst] [get_name [lindex $cell 0]]
+      puts "eco: [get_full_name $inst] $master to ${base}_$bigger for $name"
+      incr upsized
+      set done 1
+      break
+    }
+    if {!$done} {
+      set at_largest 1
+    }
+  }
+  return [list $upsized $at_largest]
+}
 
 # Only new and resized cells move: every cell placed with the master that
 # MASTERS (instance name to master) gives it is locked while the placer
