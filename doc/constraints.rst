@@ -541,14 +541,20 @@ from the Makefile's ECO recipe). The sign-off command's parasitics run
 extracts the ECO's finished layout. The round then lists every signal pin
 within 5% of its slew or capacitance limit, or over its fanout limit,
 antenna diodes aside, at the three corners in ``shift`` and in ``func``.
-With none listed, the layout stands. Otherwise ``repair_design`` mends
-them at that margin, the SRAM diode step follows the new nets, and the
+With none listed, the layout stands. Otherwise the driver of each listed
+pin's net goes up one drive strength, and a pin whose driver has no
+larger size gets a buffer beside it. ``repair_design`` runs only for a
+fanout over its limit: in trial 33b it left ``fanout18027/X`` and
+``_0778_/Y`` as they were, since its own wire estimate read their loads
+under the extraction. The SRAM diode step follows the new nets, and the
 changed cells are legalised with the rest locked. The changed nets are
 then routed again, and the layout is finished, streamed and extracted
 again. There are up to three mending rounds (``ECO_ELECTRICAL_ROUNDS``),
-then one that only lists. The nets that a round changes are estimated
-from placement: on the global routes, ``repair_design`` stopped on a net
-whose routes missed a diode that the antenna repair had added.
+then one that only lists. In run 33 the base's first round listed none.
+The revision's first round upsized ``fanout18027``, ``_0778_``,
+``fanout18082`` and ``fanout18086``; its second buffered
+``u_acc_s0_l1/u_macro/B_ADDR[7]`` (0.583 ns, whose driver has no larger
+size); its third listed none, and sign-off passed.
 
 The ECO has six more steps, switched on for both revisions by
 ``ECO_STEPS`` in the Makefile. They came with the blanking revision's

@@ -63,7 +63,7 @@ through the synchronisers that the specification lists. The chip's tree
 must balance its clock to the slice against the insertion delays below.
 Each is the mean clock arrival of the port's registers (SRAMs and clock
 gates left out), counted from an ideal edge at the port without derates.
-They come from ``make views`` in run 31b (runs record, run 31; release
+They come from ``make views`` in run 33 (runs record, run 33; release
 1.1 with the antenna diodes), on its final database (flow variant ``eco``, the
 signed-off layout) with the sign-off SPEF of each corner, in functional
 mode, and are the latencies that the Liberty views carry (see Views).
@@ -85,11 +85,11 @@ mode, and are the latencies that the Liberty views carry (see Views).
      - 0.346
 
 The same measure with the functional SDC as it stands reads 2.186 ns for
-``clk`` at slow (run 31b's clock report), because that SDC drives the port
-from an ``sg13g2_buf_4``. Run 31b's views check read every port slack of
+``clk`` at slow (run 33's clock report), because that SDC drives the port
+from an ``sg13g2_buf_4``. Run 33's views check read every port slack of
 the hand-off SDC in plain OpenSTA equal to the helper session's at every
 mode and corner (largest difference under 0.1 ps). The base draws
-63.15 mW at typical on the workload (run 31b's sign-off).
+63.15 mW at typical on the workload (run 33's sign-off).
 The chip's own driver takes that place.
 
 Power
@@ -338,29 +338,25 @@ registers use the offsets that the base reserved (interface document,
 "Registers"), and ``apb_prdata[23:16]`` now carries a count of closes
 (``SEQ``) beside each blanked-snapshot count.
 
-Chip integration should expect these differences, from run 31c (runs
-record, run 31): the clock insertion delays at the port (``clk`` 2.264,
+Chip integration should expect these differences, from run 33 (runs
+record, run 33): the clock insertion delays at the port (``clk`` 2.264,
 1.402 and 0.929 ns, ``pclk`` 0.937, 0.587 and 0.398 ns at slow, typical
 and fast, against the base's 2.120, 1.317 and 0.875 ns and 0.813, 0.511
 and 0.346 ns), the port timing and the power of the revision's own views
 (61.17 mW on the workload, the base's 63.15 mW), 4.0% more cell area
-(668,381 um^2 against 642,895 um^2, most of the unit in the west
+(668,430 um^2 against 642,895 um^2, most of the unit in the west
 corridor's middle and lower part), a clock tree of ``sg13g2_buf_8`` and
 ``sg13g2_buf_4`` routed without non-default rules, with the repeaters
 that the ECO added on its longest nets, and its own scan chains (the same
 eight ports, 664 or 665 ``clk`` flops in chains 0 to 6 and 59 ``pclk``
 flops in chain 7). ``make REV=blank views`` writes its views under
-``build/flow-blank/views/``; run 31c's passed the views check. The
-revision is not signed off: its sign-off misses one capacitance limit
-(``fanout18027/X``, 303 fF against 300 fF, listed in
-``signoff/pending``), and every project check passes.
+``build/flow-blank/views/``; run 33's passed the views check.
 
-Not signed off
-==============
+Sign-off status
+===============
 
 The release table in the README lists every target with its result and
-every open item with its cause. Run 31 rebuilt both revisions with the
-antenna diodes (runs record, run 31). The base is signed off (``SIGNOFF
-PASS xeng``, run 31b). The revision's sign-off fails on one capacitance
-limit, which stands in ``signoff/pending`` (run 31c). The TopMetal2 landing above is an
+every open item with its cause. Both revisions are signed off
+(``SIGNOFF PASS xeng`` and ``SIGNOFF PASS xeng-blank``, run 33, one
+``make signoff`` from a clean checkout). The TopMetal2 landing above is an
 assumption, and current density in the grid is not judged by sign-off.

@@ -3,8 +3,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of each revision's last
-sign-off (release 1.1 with the antenna diodes: the base's rows ``xeng``
-from run 31b, the blanking revision's rows ``xeng-blank`` from run 31c); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
+sign-off (release 1.1 with the antenna diodes: both revisions' rows from
+run 33, one ``make signoff`` from a clean checkout); ``signoff run --record`` writes it, and the sign-off check ``record`` compares later runs with it. One row per run that decided something. Timing is mode ``func`` at the slow
 corner with the flow's parasitics unless the record says otherwise. Each run
 has its record beside this file.
 
@@ -492,3 +492,21 @@ has its record beside this file.
      - 0
      - 0
      - 668,381 um^2, 61.17 mW
+   * - 33a to 33c ECO electrical rounds, trials in a clone of 7598016
+     - 2
+     - base: round reads 0 pins within 5%; revision: round names fanout18027/X at 303.02 fF; 219c400's mending routed clean on the revision's second extraction (run 33 record)
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+   * - 33 both revisions, one clean make signoff of 219c400
+     - 2
+     - base: SIGNOFF PASS xeng; revision: SIGNOFF PASS xeng-blank after two mending rounds; every project check and views pass in both (run 33 record)
+     - +0.393 (base), +0.157 (revision)
+     - 0
+     - +0.043, +0.036 (fast)
+     - 0
+     - 0
+     - 642,895 and 668,430 um^2, 63.15 and 61.17 mW

@@ -17,17 +17,17 @@ xeng,timed_endpoints,26652
 xeng,wire_length_um,2.47464e+06
 xeng-blank,bench_latency_cycles,155
 xeng-blank,bench_snapshot_cycles,128
-xeng-blank,cell_area_um2,668381
+xeng-blank,cell_area_um2,668430
 xeng-blank,core_area_um2,2.0113e+06
 xeng-blank,die_area_um2,2.08495e+06
 xeng-blank,die_aspect_ratio,1.59992
 xeng-blank,excepted_endpoints,443
 xeng-blank,exceptions,13
-xeng-blank,hold_slack_ns,0.035936
+xeng-blank,hold_slack_ns,0.035703
 xeng-blank,max_delays_ns,39.5
 xeng-blank,period_ns,7.5
-xeng-blank,power_mw,61.1711
-xeng-blank,setup_slack_ns,0.158481
+xeng-blank,power_mw,61.1716
+xeng-blank,setup_slack_ns,0.156529
 xeng-blank,synth_cells,36302
 xeng-blank,timed_endpoints,29050
-xeng-blank,wire_length_um,2.4264e+06
+xeng-blank,wire_length_um,2.42652e+06
